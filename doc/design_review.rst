@@ -1,0 +1,227 @@
+Dorsten-CBU design review
+=========================
+
+The plan was read by reviewers who had no part in it, each working concrete
+cases through it by hand. Every fault below was shown with a failing case and
+has been fixed in the plan and the specification. The last column names the
+bench run (``+test=NAME``), model or flow step that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With all eight sources presenting bank-0 hits at once, the eighth was
+       granted in cycle 8 and reached the memory side in cycle 14, past the
+       10-cycle bound.
+     - serious
+     - The arbiter picks one source a bank before the handshake, so an
+       accepted request never waits inside the unit.
+     - ``one_bank``, ``workload`` (``hit_latency_cycles``)
+   * - 2
+     - AW A (ID 1, miss) and AW B (ID 2, hit) of one port: B left first and
+       the mesh stop wrote A's first data beat to B's address.
+     - serious
+     - AWs of one port leave in arrival order whatever their IDs.
+     - ``ordering``
+   * - 3
+     - Eight same-ID misses filled the queue; the ninth stalled both lanes at
+       commit, and no replay could enter the frozen pipeline.
+     - serious
+     - Lanes never stall. A queue place is reserved at admission, so a full
+       queue only stops admission.
+     - ``misses``; pipeline model
+   * - 4
+     - A replay of port 1 on bank 0 and a port 1 hit on bank 1 reached
+       ``mem1_ar`` in one cycle; freeing the queue entry at the replay's grant
+       let a same-ID request pass it.
+     - serious
+     - A pending replay's source is kept out of device admission, and an entry
+       stays visible to the commit match until its replay commits.
+     - ``misses``; pipeline model
+   * - 5
+     - With request and acknowledge toggles both at 1, an AHB reset alone made
+       the core perform an access nobody issued, and a core reset alone made
+       it repeat the last one.
+     - serious
+     - Four-phase handshake idling at zero, each reset state synchronized into
+       the other domain, ERROR while the core is in reset or walking, and a
+       core that serves a request only after it has seen the request low.
+     - ``resets``
+   * - 6
+     - A fill read outstanding at a core reset returned after it and validated
+       a new handle against old tag bits; an old completion freed a new
+       tracker entry; a device handshake at the asserting edge was lost.
+     - serious
+     - The core reset also resets the far ends of the unit's AXI interfaces
+       (an integration rule), and the asynchronously asserted reset holds every
+       ready and valid low.
+     - ``resets``
+   * - 7
+     - A sweep reported done while a revoked capability was still usable: a
+       lookup that read before the walk's write and committed after done, a
+       queued hit replaying on its old result, a stale tag-bit fill installed
+       behind the flush.
+     - serious
+     - Sweep epochs on every result and fill; results and fills of an earlier
+       epoch are not used or installed; done waits for the requests admitted
+       before the walk ended.
+     - ``sweep``; message and pipeline models
+   * - 8
+     - Late change 1 as first planned compared one cycle of a three-cycle
+       window, so an earlier invalidation still hit while a same-cycle one
+       missed.
+     - serious
+     - Revision A0 sets a hazard bit for a sweep write in the two cycles after
+       the read; change 1 adds only the commit-cycle compare.
+     - ``sweep``; pipeline model in A0 and A1 form
+   * - 9
+     - The A1 overflow flop sat on the error log's gated leaf; with a denial
+       held the gate is closed and a second denial never set the flag.
+     - serious
+     - The flag's flop sits on an ungated leaf beside the log; two denials in
+       one cycle also set it.
+     - A1 bench run ``regs``; A1 sign-off
+   * - 10
+     - A bank's data and tag macros side by side in a 35 um slot left 1.56 um
+       in front of the inner macro's pins, where each input needs about five
+       hold buffers.
+     - serious
+     - Each bank's data macro stands at an edge of the central region and its
+       tag macro inside the lane's half, both facing the lane, with a channel
+       of at least 10 um in front of every pin edge.
+     - floorplan check in CI; hold at FF in sign-off
+   * - 11
+     - 1,220 to 1,480 signals had to cross a bank's data macro, where only M6
+       runs east to west (about 1,300 tracks).
+     - serious
+     - Every wide bus stays in the central region; only about 200 fill and
+       tag-bit signals and about 70 handshake signals cross a column, each
+       within 60% of its M6 tracks.
+     - global-route congestion map of the first placement
+   * - 12
+     - The first outline started at 41% utilization, and 5:1 at 50% gives a
+       core lower than the 84 um data macro.
+     - serious
+     - The data macro sets the height and 50% utilization the width, about
+       4.3:1.
+     - floorplan check in CI; outline in the README
+   * - 13
+     - 16 to 23 tracker entries with 8-cycle completions give only 1.33 to 1.9
+       checks a cycle.
+     - serious
+     - ``TRACKER_DEPTH`` is set from the reservation time at full throughput
+       (at least 34, planned 40).
+     - ``workload`` (``hit_checks_per_cycle``)
+   * - 14
+     - An insertion delay of 350 ps cannot reach a register 490 um of wire
+       from the clock pin.
+     - minor
+     - A trunk with a non-default rule and LVT buffers; targets of 40 ps skew
+       and 450 ps insertion at SS.
+     - own skew and insertion script on the routed design
+   * - 15
+     - 28 spare groups of 1.5 um2 came to 0.5% of the cell area, not 3%.
+     - minor
+     - About 24 groups of about 10 um2.
+     - own spare-cell script
+   * - 16
+     - 2,056 device pins over 340 um are one pin in 3.4 M5 tracks.
+     - minor
+     - Device pins use both M5 and M7 over the central region.
+     - pin check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A tag-bit line filled before a store changed a memory tag went stale:
+       a new tagged capability was denied, and a forged one written over a
+       tagged granule was validated from the cached 1.
+     - serious
+     - Tag-change notices from the mesh stop (``memtag_*``) drop the line in
+       every way before the store becomes visible; a fill or validation on
+       that line starts again.
+     - ``tagcache``
+   * - 18
+     - A request that hit a revoked capability just before the walk reached
+       it waited in the miss queue behind an older miss; the sweep reported
+       done, and the request was later granted under the revoked capability.
+       A grant waiting for a channel place escaped the same way.
+     - serious
+     - Every request carries the walk generation it was admitted in; done
+       waits until no request of the earlier generation is left in the lanes,
+       the miss queue or the channel queues, and no marked burst is live.
+     - ``sweep``; pipeline model
+   * - 19
+     - A revoked capability missed after the walk passed its index and was
+       validated from a tag-bit line the flush had not reached yet, so it was
+       installed behind the walk.
+     - serious
+     - From the sweep's start, a tag-bit line at or above the flush position
+       counts as a miss and is read again from memory.
+     - ``sweep``
+   * - 20
+     - A WRAP read at 0x100C of four 4-byte beats under bounds 0x100C to
+       0x101C was granted on its start and end address, though it reads
+       0x1000 to 0x100F.
+     - serious
+     - The byte range checked is given for each burst type; a WRAP burst is
+       checked over its whole wrap block.
+     - ``regs`` (verdict reasons); reference model test
+   * - 21
+     - Hits released their queue place at commit with nowhere to wait after
+       it: with a stalled memory-side channel, the third and fourth hits of
+       one source overflowed its two-place egress stage.
+     - serious
+     - A channel place and a tracker entry are reserved at admission and
+       returned on a miss; each channel queue has four places.
+     - ``ordering`` (memory-side stalls), ``workload``
+
+Specification work
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A source accepted in cycle 0 still showed its old request in the
+       registered valid of cycle 1 and of cycle 2, because the valid sampled
+       in the handshake cycle itself is the old one. Masking one cycle, as
+       planned, admitted the same request twice.
+     - serious
+     - The unit registers valid and not ready, and masks a source in its
+       handshake cycle; one source is accepted at most once in three cycles,
+       which still leaves more than one request a cycle for each bank with
+       three or more sources.
+     - ``workload``, ``one_bank``
+   * - 23
+     - The miss queue was sized for four stages of two lanes, but a place is
+       held from the pick, one cycle before the handshake, to commit: five
+       stages, so only two misses fitted at full throughput.
+     - minor
+     - ``MISSQ_DEPTH`` is 14 (two lanes over five stages, plus four misses).
+     - ``misses``

@@ -1,0 +1,98 @@
+Dorsten-CBU integration
+=======================
+
+Dorsten-CBU sits between the device ports of one PCIe root-complex group and
+its mesh stop. Each of the four device ports connects its AXI4 AR and AW
+channels to ``devP_*`` and receives them, checked, on ``memP_*``, which go to
+the mesh stop in place of the device's own. The R, W and B channels do not
+pass through the unit. This document lists what you must provide around the
+block. The ports and registers themselves are specified in *Dorsten-CBU
+interface*.
+
+Mesh stop
+---------
+
+The mesh stop must:
+
+* answer a request whose ``verdict`` bit 3 is set with an error response (a
+  DECERR read response for an AR, an error write response for an AW, after
+  taking the burst's write data) and never send it to memory,
+* report the completion of every granted burst on ``memcpl0_*`` or
+  ``memcpl1_*`` with its port, direction and ID, after the last read beat or
+  the write response, and never for a denied burst,
+* complete bursts of one port, direction and ID in the order it received
+  them, as AXI4 requires,
+* present on ``memtag_*`` the 1 KiB line address of every store that changes
+  a memory tag bit or writes over a tagged granule, and hold the store back
+  until the handshake,
+* tie the fill master's ``ARLEN`` to 0, ``ARSIZE`` to 4 (16 bytes) and
+  ``ARBURST`` to INCR, because the fill master issues only single 16-byte
+  reads.
+
+Reset
+-----
+
+``rst_core_n`` must also reset the far ends of every AXI interface of the
+unit: the four devices' AR and AW masters and the mesh stop's memory-side,
+fill and completion interfaces. A read response or a completion of a request
+from before a core reset must never arrive after it. While the core reset is
+asserted, the unit holds its device ready, memory-side valid, fill valid,
+fill ready and tag-notice ready low from the asynchronous assertion on, so no
+handshake completes into a register that is being cleared.
+
+Hold ``rst_core_n`` low for at least 8 cycles of each clock with both clocks
+running, and ``hresetn`` for at least 8 ``hclk`` cycles. After ``rst_core_n``
+rises the unit clears its caches for up to 264 cycles and accepts no request
+until ``STATUS.READY`` is set. ``hresetn`` resets only the AHB-Lite slave.
+
+Software
+--------
+
+Before enabling DMA, software waits for ``STATUS.READY`` and writes
+``TAG_BASE`` with the base of the memory tag table (one bit per 16-byte
+granule, bit ``(h >> 4) mod 8`` of byte ``TAG_BASE + (h >> 7)`` for byte
+address ``h``). To revoke, software clears the memory tags of the revoked
+capabilities, writes ``SWEEP_BASE`` and ``SWEEP_TOP``, writes 1 to
+``SWEEP_START``, and waits for ``SWEEP_DONE`` (or the interrupt) before it
+reuses the memory. The error log is read from ``ERR_INFO`` to
+``ERR_HANDLE_HI`` and freed by writing 1 to ``ERR_RELEASE``.
+
+Clocks
+------
+
+``clk_core`` runs at 1.1 GHz and ``hclk`` at 500 MHz, asynchronous to each
+other. Both enter on the west edge. The block's clock tree starts at its
+clock pins; its insertion delay from the pin is at most 450 ps at the slow
+corner.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
+Shift at up to 100 MHz with ``scan_en`` and ``test_mode`` high. In functional
+mode tie ``scan_en`` and ``test_mode`` low. ``test_mode`` makes both resets
+bypass their synchronizers, so the resets are controlled directly from their
+pins during test.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. Connect them
+to the SoC's grid over the whole length of the block; the static IR-drop
+budget of the block is 3% of the supply, so the SoC grid's own drop must be
+budgeted separately. Signals use M1 to M7 only, and M8 and M9 carry power.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+   * - North
+     - device ports 0 to 3, west to east
+   * - South
+     - memory side 0 to 3, fill master, completions, tag notices
+   * - West
+     - AHB-Lite slave and interrupt, clocks, resets, scan

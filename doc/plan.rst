@@ -1,0 +1,288 @@
+Dorsten-CBU specification
+=========================
+
+Dorsten-CBU is the capability-checking DMA bounds unit of one PCIe
+root-complex group in a memory-safe server SoC. Every DMA read and write of the
+group passes through it as an AXI4 AR or AW transfer whose user field carries
+a 128-bit compressed capability and the handle of the capability's tagged copy
+in memory. The unit validates the capability, checks the burst against its
+bounds, permissions and sealed flag, and passes the request on to the mesh
+stop, granted or marked denied. Software revokes capabilities with a sweep
+over the unit's capability cache. The SoC has four instances.
+
+The block is implemented flat as ``dorsten_cbu`` in ASAP7 at 1.1 GHz, with
+about 49,000 placed cells and 12 SRAM macros. Revision A0 is signed off first;
+revision A1 is a metal-only respin of it that uses spare cells.
+
+What is seen at the ports and registers is specified in *Dorsten-CBU
+interface*. The units and the signals between them are described in
+*Dorsten-CBU microarchitecture*. How the block is connected in the SoC is in
+*Dorsten-CBU integration*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+   * - Ingress and arbiter
+     - ``u_ingress``
+     - Eight source registers (four ports, AR and AW) and the admission
+       arbiter, which picks one source a bank a cycle before the handshake
+   * - Steering
+     - ``u_steer``
+     - Two one-hot payload multiplexers, one for each lane
+   * - Check lanes
+     - ``g_lane[0].u_lane``, ``g_lane[1].u_lane``
+     - Tag and capability compare, bounds decode, burst range, verdict
+   * - Capability cache
+     - ``u_capcache``
+     - Two direct-mapped banks of 256 entries, each a 256x64 tag macro and a
+       256x128 data macro
+   * - Miss queue and validator
+     - ``u_missq``
+     - Queued misses and the requests ordered behind them, validation from
+       memory, replay
+   * - Tag-bit cache and fill master
+     - ``u_missq.u_tagcache``, ``u_missq.u_fill``
+     - Four ways, each a 256x64 line macro and a 256x32 tag macro; a 128-bit
+       AXI4 read master
+   * - Revocation sweep
+     - ``u_sweep``
+     - Epochs, the walk over both banks, the tag-bit flush, the done rule
+   * - Burst tracker
+     - ``u_tracker``
+     - ``TRACKER_DEPTH`` entries of granted bursts that have not completed
+   * - Egress
+     - ``u_egress``
+     - Eight channel queues of four places, one a memory-side channel
+   * - Registers, error log, AHB-Lite slave
+     - ``u_regs``, ``u_errlog``, ``u_ahb``
+     - Core registers in ``clk_core``, AHB-Lite slave in ``hclk``, joined by a
+       four-phase handshake
+
+Hit pipeline and latency
+------------------------
+
+The arbiter picks a source one cycle before its handshake, so an accepted
+request is already granted a bank slot and never waits inside the unit. The
+hit path then takes seven cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - arrival
+     - handshake, payload captured in the source register
+   * - 1
+     - steer
+     - payload multiplexed into the lane, bank macros addressed
+   * - 2
+     - read
+     - tag and data macros read, outputs registered
+   * - 3
+     - compare
+     - tag and 128-bit compare, decode begins
+   * - 4
+     - commit
+     - hit or miss decided, base and top ready
+   * - 5
+     - check
+     - verdict and reason
+   * - 6
+     - egress
+     - channel queue written, tracker entry allocated or denial logged
+   * - 7
+     - out
+     - valid at the memory side
+
+The requirement is a verdict within 10 cycles of arrival, so three cycles are
+left for stages that long wires may need.
+
+Sizes and margins
+-----------------
+
+Each admission reserves its place in every structure it will use, so that the
+lanes never stall. The depths follow from the time a reservation is held at
+full throughput (two requests a cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Held from, to
+     - Cycles
+     - Depth
+   * - Miss queue
+     - pick to commit, plus four queued misses
+     - 5
+     - 2 x 5 + 4 = 14 (``MISSQ_DEPTH``)
+   * - Channel places
+     - pick to memory-side handshake, one source at most every third cycle
+     - 9
+     - 4 a channel (``EGRESS_DEPTH``)
+   * - Burst tracker
+     - pick to completion, completions 8 cycles after issue
+     - 17
+     - at least 2 x 17 = 34; ``TRACKER_DEPTH`` 40
+
+``TRACKER_DEPTH`` may lie between 34 and 48 and is set after synthesis so that
+the placed cell count comes nearest the planned 49,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 2 x 16.72 x 84.0 + 6 x 16.72 x 42.0 + 4 x 8.36 x 42.0
+     - 8,427 um2
+   * - Cell area (estimate)
+     - 37,300 synthesized cells, 15 to 25% added by placement and the tree
+     - about 8,300 um2
+   * - Core area
+     - (8,300 + 8,427) / 0.50 starting utilization
+     - about 33,500 um2
+   * - Outline
+     - height set by the 84 um data macro; width = area / height
+     - about 390 x 90 um, 4.3:1
+   * - North edge
+     - 8 channels x 257 pins over the 250 um central region on M5 (48 nm
+       pitch) and M7 (64 nm pitch), 9,100 tracks
+     - 2,056 pins, one in 4.4 tracks
+   * - South edge
+     - 8 x 85 memory side, 184 fill, 20 completions, 40 tag notices
+     - 924 pins
+   * - West edge
+     - 87 AHB-Lite, 4 clocks and resets, 34 scan
+     - 125 pins
+   * - M6 tracks over a data macro
+     - 84 um / 64 nm
+     - 1,312, of which 60% (787) are budgeted
+   * - Spare cells
+     - 3% of 8,300 um2 in 24 groups, two rows at a quarter and three
+       quarters of the height, 36 um apart
+     - about 10 um2 a group; farthest core point 28.8 um
+
+Floorplan
+---------
+
+The die is about 90 um high and 390 um wide. Over a macro only M6 runs east to
+west (M5 and M7 are vertical, the macros block M1 to M4, and M8 carries
+power), so every wide bus stays inside one central region between the two
+data macros, and only narrow buses cross a macro column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Contents
+     - Edge pins
+   * - 0 to 25
+     - AHB-Lite slave, reset synchronizers
+     - AHB-Lite, clocks, resets, scan (west)
+   * - 25 to 105
+     - tag-bit cache: four columns, each way's line macro over its tag
+       macro, pins facing the fill logic; fill master
+     - fill master (south)
+   * - 105 to 122
+     - bank 0 data macro, pins facing east
+     -
+   * - 122 to 372
+     - central region: source registers under the device pins, arbiter and
+       steering in the middle, lane 0 beside bank 0 and lane 1 beside bank 1
+       with each bank's tag macro in its lane's half facing the lane, miss
+       queue and validator, register file and error log, sweep, tracker and
+       egress over the memory-side pins
+     - device ports (north); memory side, completions, tag notices (south)
+   * - 372 to 389
+     - bank 1 data macro, flush with the east edge, pins facing west
+     -
+
+Every macro pin edge has a channel of at least 10 um in front of it for hold
+buffers. Macros are placed R0, MY, MX or R180, never turned by 90 degrees.
+The buses that cross a column are the validator's tag-bit and fill-data path
+over bank 0 and the tag-bit columns (about 200 signals) and the AHB-Lite
+handshake (about 70), each within 60% of the M6 tracks over the column.
+
+Signals route on M1 to M7. The power grid has followpin rails on M1 and M2,
+an M5 and M6 mesh between the macros, and M8 (horizontal) and M9 (vertical)
+straps that carry the current; the block's supply pins are its M9 straps.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 0.909 ns (1.1 GHz)
+     - everything but the AHB-Lite slave
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - AHB-Lite slave, interrupt synchronizer
+
+The clocks are asynchronous. Only the register handshake (request,
+acknowledge and the data they qualify), the interrupt level, each domain's
+reset state and the two resets cross between them, each through a two-flop
+synchronizer or as data held stable under a synchronized qualifier.
+
+``clk_core`` enters on the west and runs in a trunk along the die's centre
+line, on a non-default rule with LVT buffers, to tap buffers about every
+60 um, below which the tree builder builds the leaves. The macros' clock pins
+hang on the register tree. The farthest register is about 490 um of wire from
+the clock pin, so the targets at the slow corner are a skew of at most 40 ps
+and an insertion delay of at most 450 ps.
+
+In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+high. Full scan uses 16 chains, none mixing clocks and none ending on a
+synchronizer's first stage. Every register group of 16 bits or more is clock
+gated, with the gate's test enable on ``scan_en``.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) the 909 ps period leaves about 730 ps
+for logic and wire after 27 ps of setup uncertainty, 5% OCV on the data path
+and on the uncommon clock path, the flip-flop's clock-to-output (about 85 ps)
+and its setup (about 35 ps). A buffered wire costs about 60 to 70 ps per
+100 um there, so a register-to-register path longer than about 150 um gets a
+pipeline stage. Hold is checked at the fast corner with 8 ps of uncertainty.
+SLVT cells stay at or below 28% of all cells.
+
+Port budgets are counted from the mean clock arrival at the registers: device
+ports 410 ps, memory side 365 ps, AHB-Lite 1.0 ns (4.0 ns in shift).
+
+Power
+-----
+
+Power at the typical corner is estimated at 75 mW, of which the macros take
+21.2 mW (3.0 mW per 256x128, 1.8 mW per 256x64 and 1.1 mW per 256x32 macro).
+The static IR drop limit is 3% of the 0.7 V supply (21 mV) on each rail.
+
+Late changes
+------------
+
+Revision A1 changes only V1 to M7, using spare cells:
+
+1. A lookup that hits an entry which the sweep invalidates in the lookup's
+   commit cycle is a miss. Revision A0 already makes a lookup a miss for a
+   sweep write in the two cycles before its commit; A1 adds the compare in
+   the commit cycle itself.
+2. A sticky overflow flag (``STATUS`` bit 5, write 1 to clear) is set when a
+   denial arrives while the error log is full, or when two denials arrive in
+   one cycle. Its flip-flop sits on an ungated leaf beside the error log.
+
+Each change is a script on the routed A0 database, with its RTL change as a
+patch in ``eco/``, proved equal to the patched RTL and signed off with the
+same limits.
