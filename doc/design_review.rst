@@ -175,8 +175,9 @@ Second review
        validated from a tag-bit line the flush had not reached yet, so it was
        installed behind the walk.
      - serious
-     - From the sweep's start, a tag-bit line at or above the flush position
-       counts as a miss and is read again from memory.
+     - The sweep flushes the whole tag-bit cache at its start, and the flush
+       outranks every lookup, so each tag bit used after the start is read
+       again from memory.
      - ``sweep``
    * - 20
      - A WRAP read at 0x100C of four 4-byte beats under bounds 0x100C to

@@ -252,7 +252,8 @@ During the sweep:
   tag-bit line is dropped,
 * a validation result or fill obtained in an earlier epoch is not used for a
   grant and is not installed; the request is validated again,
-* a tag-bit line that the sweep has not yet dropped is treated as a miss,
+* the tag-bit cache is flushed first, and no validation reads it until the
+  flush has ended, so no tag bit from before the start is used,
 * every granted burst whose capability overlaps the range is marked, both
   those live at the start and those granted until the sweep is done.
 

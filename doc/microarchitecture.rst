@@ -204,10 +204,11 @@ the tag-bit cache (4 ways, each a ``cbu_sram_256x64`` line macro and a
 ``handle[17:10]``, tag ``handle[47:18]``), fills a missing line over the fill
 master, reads the capability, and sets the entry READY with ``RESULT_VALID``
 or ``RESULT_INVALID`` and ``result_epoch``. A change of ``epoch``, or a tag
-change notice for the line, during the validation starts it again. While
-``tflush_active``, a line at index ``tflush_idx`` or above is a miss. The
+change notice for the line, during the validation starts it again. The
 sweep's ``tflush_req`` writes zero tags at ``tflush_idx`` in all ways and is
-acknowledged by ``tflush_ack``. After reset the unit walks the tag macros and
+acknowledged by ``tflush_ack``. The sweep holds ``tflush_req`` from its start
+until the last index, and the flush outranks lookups and installs, so no
+validation reads a line from before the sweep. After reset the unit walks the tag macros and
 raises ``walk_done``. ``old_gen`` is high while an entry's ``gen`` differs
 from ``gen``; ``fill_old_busy`` while a fill read issued in another epoch is
 outstanding.

@@ -5,7 +5,6 @@ module cbu_capcache
 (
   input  logic clk,
   input  logic rst,
-  input  logic test_en,
   input  logic epoch,
   input  logic [NUM_BANKS-1:0] s1_valid,
   input  req_t s1_req [NUM_BANKS],

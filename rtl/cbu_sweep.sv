@@ -19,7 +19,6 @@ module cbu_sweep
   output logic tflush_req,
   output logic [7:0] tflush_idx,
   input  logic tflush_ack,
-  output logic tflush_active,
   input  logic [NUM_BANKS-1:0] lane_old_gen,
   input  logic mq_old_gen,
   input  logic eg_old_gen,
@@ -214,6 +213,8 @@ module cbu_sweep
   a_one_read: assert property (@(posedge clk) disable iff (rst) !(&read_ok));
 
   // flush the tag-bit cache
+  logic tflush_active;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tflush_active <= 1'b0;

@@ -401,7 +401,6 @@ module dorsten_cbu
   logic tflush_req;
   logic [7:0] tflush_idx;
   logic tflush_ack;
-  logic tflush_active;
   logic mq_old_gen;
   logic eg_old_gen;
   logic fill_old_busy;
@@ -479,7 +478,6 @@ module dorsten_cbu
   cbu_capcache u_capcache (
     .clk(clk_core),
     .rst(rst),
-    .test_en(scan_en),
     .epoch(epoch),
     .s1_valid(s1_valid),
     .s1_req(s1_req),
@@ -556,7 +554,6 @@ module dorsten_cbu
     .tflush_req(tflush_req),
     .tflush_idx(tflush_idx),
     .tflush_ack(tflush_ack),
-    .tflush_active(tflush_active),
     .memtag_valid(memtag_valid),
     .memtag_ready(tag_ready),
     .memtag_addr(memtag_addr),
@@ -591,7 +588,6 @@ module dorsten_cbu
     .tflush_req(tflush_req),
     .tflush_idx(tflush_idx),
     .tflush_ack(tflush_ack),
-    .tflush_active(tflush_active),
     .lane_old_gen(lane_old_gen),
     .mq_old_gen(mq_old_gen),
     .eg_old_gen(eg_old_gen),
