@@ -43,7 +43,10 @@ handshake completes into a register that is being cleared.
 Hold ``rst_core_n`` low for at least 8 cycles of each clock with both clocks
 running, and ``hresetn`` for at least 8 ``hclk`` cycles. After ``rst_core_n``
 rises the unit clears its caches for up to 264 cycles and accepts no request
-until ``STATUS.READY`` is set. ``hresetn`` resets only the AHB-Lite slave.
+until ``STATUS.READY`` is set. ``hresetn`` resets only the AHB-Lite slave,
+which leaves reset two ``hclk`` cycles after the pin rises: release the
+AHB-Lite master's reset at the same time or later, and let it start no
+transfer before the third ``hclk`` edge.
 
 Software
 --------

@@ -297,8 +297,9 @@ Only 32-bit accesses at word-aligned addresses are supported; any other size
 or alignment gets an ERROR response. ``ID`` is answered by the slave at once.
 The other registers belong to the core: an access to them takes a few cycles
 of both clocks, and gets an ERROR response while the core is in reset or in
-its reset walk (``STATUS.READY`` clear). Unlisted offsets read 0 and ignore
-writes.
+its reset walk, and for up to four ``hclk`` cycles after ``STATUS.READY``
+rises, while the slave learns of it through a synchronizer. Unlisted offsets
+read 0 and ignore writes. A core access takes 5 to 9 ``hclk`` wait states.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +405,10 @@ ends with ERROR, or with OKAY if it completed first.
 ``hresetn`` must be held low for at least 8 ``hclk`` cycles. It resets the
 AHB-Lite slave only: the core keeps checking requests, and its registers keep
 their values. An AHB access cut by ``hresetn`` has no effect on the core
-unless the core had already performed it. After ``hresetn`` rises, the first
-AHB access is served normally.
+unless the core had already performed it. The slave leaves reset on the
+second ``hclk`` rising edge after ``hresetn`` rises, through its synchronizer,
+so the AHB-Lite master must start no transfer before the third edge. The first
+access from then on is served normally.
 
 Ports
 -----
