@@ -192,8 +192,10 @@ Second review
        it: with a stalled memory-side channel, the third and fourth hits of
        one source overflowed its two-place egress stage.
      - serious
-     - A channel place and a tracker entry are reserved at admission and
-       returned on a miss; each channel queue has four places.
+     - A channel place and a tracker entry are reserved at admission. The
+       place is kept until the memory-side handshake, also through a miss;
+       the tracker entry is returned on a miss and taken again by the replay.
+       Each channel queue has four places.
      - ``ordering`` (memory-side stalls), ``workload``
 
 Specification work

@@ -99,8 +99,8 @@ Per bank, in this order of priority:
 
 1. The sweep, when ``sweep_req[b]`` has been refused a slot for three cycles
    in a row.
-2. The replay, when ``replay_valid``, ``replay_bank == b``, its source's
-   channel has a credit and ``trk_room`` allows it. ``replay_grant`` is high in
+2. The replay, when ``replay_valid``, ``replay_bank == b`` and ``trk_room``
+   allows it. ``replay_grant`` is high in
    that cycle (one replay a cycle at most).
 3. A device source, round robin over the eligible ones: registered valid,
    bank bit equal to *b*, not ready in this cycle, a channel credit, not in
@@ -109,9 +109,9 @@ Per bank, in this order of priority:
    other bank's pick.
 4. Otherwise the slot goes to the sweep if ``sweep_req[b]``.
 
-Each source has a channel credit counter (``EGRESS_DEPTH`` at reset). A pick
-(device or replay) takes one. One comes back on ``egress_release[s]`` and on a
-commit event of source *s* with kind ENQ_READY, ENQ_MISS or REPLAY_BOUNCE.
+Each source has a channel credit counter (``EGRESS_DEPTH`` at reset). A device
+pick takes one, and it comes back on ``egress_release[s]``. A queued miss keeps
+its place, so a replay needs none.
 ``mq_reserve`` counts device picks, ``trk_reserve`` counts device picks and
 replay grants.
 

@@ -8,7 +8,6 @@ module cbu_arbiter
   input  logic core_ready,
   input  logic [NUM_SOURCES-1:0] candidate,
   input  logic [NUM_SOURCES-1:0] candidate_bank,
-  input  logic [NUM_SOURCES-1:0] credit_ok,
   input  logic [NUM_SOURCES-1:0] mq_block,
   input  logic replay_valid,
   input  logic replay_bank,
@@ -21,12 +20,10 @@ module cbu_arbiter
   output logic [1:0] trk_reserve,
   output logic [NUM_SOURCES-1:0] pick_sel [NUM_BANKS],
   output logic [NUM_BANKS-1:0] pick_replay,
-  output logic [2:0] pick_replay_src,
   output logic [NUM_BANKS-1:0] pick_sweep
 );
 
   logic [NUM_SOURCES-1:0] replay_source;
-  logic replay_credit;
   logic [NUM_BANKS-1:0] replay_pick;
   logic [1:0] refused [NUM_BANKS];
   logic [NUM_BANKS-1:0] starved;
@@ -51,8 +48,6 @@ module cbu_arbiter
     end
   end
 
-  assign replay_credit = |(replay_source & credit_ok);
-
   // flag a sweep refused three cycles in a row
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_starve
     assign starved[b] = refused[b] == 2'd3;
@@ -68,9 +63,9 @@ module cbu_arbiter
     end
   end
 
-  // give the replay its bank when its channel and the tracker have room
+  // give the replay its bank when the tracker has room
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_replay
-    assign replay_pick[b] = core_ready & replay_valid & (replay_bank == 1'(b)) & ~starved[b] & replay_credit & (|trk_room);
+    assign replay_pick[b] = core_ready & replay_valid & (replay_bank == 1'(b)) & ~starved[b] & (|trk_room);
   end
 
   assign replay_grant = |replay_pick;
@@ -163,12 +158,6 @@ module cbu_arbiter
       end
       pick_replay <= replay_pick;
       pick_sweep <= sweep_pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (replay_grant) begin
-      pick_replay_src <= replay_src;
     end
   end
 

@@ -25,9 +25,6 @@ module cbu_ingress
   output logic replay_grant,
   input  logic [NUM_BANKS-1:0] sweep_req,
   input  logic [NUM_SOURCES-1:0] egress_release,
-  input  logic [NUM_BANKS-1:0] c_valid,
-  input  logic [2:0] c_kind [NUM_BANKS],
-  input  meta_t c_meta [NUM_BANKS],
   output logic [NUM_SOURCES-1:0] s1_sel [NUM_BANKS],
   output logic [NUM_BANKS-1:0] s1_replay_sel,
   output logic [NUM_BANKS-1:0] s1_sweep_slot
@@ -41,7 +38,6 @@ module cbu_ingress
   logic [NUM_SOURCES-1:0] candidate;
   logic [NUM_SOURCES-1:0] pick_sel [NUM_BANKS];
   logic [NUM_BANKS-1:0] pick_replay;
-  logic [2:0] pick_replay_src;
   logic [NUM_BANKS-1:0] pick_sweep;
 
   // sample valid, bank and ID
@@ -72,27 +68,18 @@ module cbu_ingress
 
   // count channel credits
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_credit
-    logic [1:0] commit_return;
-    logic [1:0] returned;
     logic [2:0] count;
 
-    always_comb begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        commit_return[b] = c_valid[b] & (c_meta[b].src == 3'(s)) & ((c_kind[b] == COMMIT_ENQ_READY) | (c_kind[b] == COMMIT_ENQ_MISS) | (c_kind[b] == COMMIT_REPLAY_BOUNCE));
-      end
-    end
-
-    assign returned = 2'(egress_release[s]) + 2'(commit_return[0]) + 2'(commit_return[1]);
-
-    // The count takes a pick one cycle late, from the registered pick, to keep it off the arbiter's path.
-    assign credit_taken[s] = src_ready[s] | ((|pick_replay) & (pick_replay_src == 3'(s)));
+    // A queued miss keeps its place, so a replay needs none. The count takes a pick one cycle late, from
+    // the registered pick, to keep it off the arbiter's path.
+    assign credit_taken[s] = src_ready[s];
     assign credit_ok[s] = (count[2] | count[1]) | (count[0] & ~credit_taken[s]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count <= 3'(EGRESS_DEPTH);
       end else begin
-        count <= count + 3'(returned) - 3'(credit_taken[s]);
+        count <= count + 3'(egress_release[s]) - 3'(credit_taken[s]);
       end
     end
 
@@ -110,7 +97,6 @@ module cbu_ingress
     .core_ready(core_ready),
     .candidate(candidate),
     .candidate_bank(samp_bank),
-    .credit_ok(credit_ok),
     .mq_block(mq_block),
     .replay_valid(replay_valid),
     .replay_bank(replay_bank),
@@ -123,7 +109,6 @@ module cbu_ingress
     .trk_reserve(trk_reserve),
     .pick_sel(pick_sel),
     .pick_replay(pick_replay),
-    .pick_replay_src(pick_replay_src),
     .pick_sweep(pick_sweep)
   );
 

@@ -455,9 +455,6 @@ module dorsten_cbu
     .replay_grant(replay_grant),
     .sweep_req(sweep_req),
     .egress_release(egress_release),
-    .c_valid(c_valid),
-    .c_kind(c_kind),
-    .c_meta(c_meta),
     .s1_sel(s1_sel),
     .s1_replay_sel(s1_replay_sel),
     .s1_sweep_slot(s1_sweep_slot)
