@@ -96,7 +96,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/dorsten_cbu.sdc"
     ]
   },
   "goal": {

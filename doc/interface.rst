@@ -407,8 +407,10 @@ AHB-Lite slave only: the core keeps checking requests, and its registers keep
 their values. An AHB access cut by ``hresetn`` has no effect on the core
 unless the core had already performed it. The slave leaves reset on the
 second ``hclk`` rising edge after ``hresetn`` rises, through its synchronizer,
-so the AHB-Lite master must start no transfer before the third edge. The first
-access from then on is served normally.
+so the AHB-Lite master must start no transfer before the third edge. An
+address phase on the first or second edge is answered OKAY with read data 0
+and has no effect. The first access from the third edge on is served
+normally.
 
 Ports
 -----
