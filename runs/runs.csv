@@ -1,0 +1,10 @@
+run,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),DRC count,area (um2)
+floorplan_grid,floorplan (failed),,,,,,
+place_channel_blockage,place (failed),,,,,,
+place_first,place,-72.0,-1458.4,,1627,not routed,20062
+place_fill_pins,place,-46.6,-300.3,,1864,not routed,20021
+early_scan_ports,place,,,,,not routed,20037
+place_tag_notices,place,-48.1,-873.6,-5.2,1959,not routed,20018
+place_lane_regions,place,-629.1,-126572.0,-5.3,59558,not routed,20213
+ci_failing_steps,floorplan to place (failed on purpose),,,,,,
+place_current,place,-10.1,-21.1,-5.3,1198,not routed,20006
