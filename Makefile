@@ -13,6 +13,7 @@ all: ci
 include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
+include scripts/checks.mk
 
 # reference model tests
 test-model:
