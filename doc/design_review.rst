@@ -118,8 +118,8 @@ Plan review
      - 16 to 23 tracker entries with 8-cycle completions give only 1.33 to 1.9
        checks a cycle.
      - serious
-     - ``TRACKER_DEPTH`` is set from the reservation time at full throughput
-       (at least 34, planned 40).
+     - ``TRACKER_DEPTH`` is set from the reservation time at full throughput:
+       the workload run needs at least 38 entries, and 40 are built.
      - ``workload`` (``hit_checks_per_cycle``)
    * - 14
      - An insertion delay of 350 ps cannot reach a register 490 um of wire

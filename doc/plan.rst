@@ -129,11 +129,30 @@ full throughput (two requests a cycle).
      - 4 a channel (``EGRESS_DEPTH``)
    * - Burst tracker
      - pick to completion, completions 8 cycles after issue
-     - 17
-     - at least 2 x 17 = 34; ``TRACKER_DEPTH`` 40
+     - 17 to 19
+     - at least 38 measured; ``TRACKER_DEPTH`` 40
 
-``TRACKER_DEPTH`` may lie between 34 and 48 and is set after synthesis so that
-the placed cell count comes nearest the planned 49,000.
+The tracker's floor was measured with the workload run: 37 entries give 1.954
+verdicts a cycle, 38 give 2.000. A completion is registered before it frees
+its entry, and a reservation is held from the pick, so an entry is held about
+19 cycles rather than the 17 counted above. ``TRACKER_DEPTH`` is 40, two
+entries above the floor, so that completions a cycle or two later than 8 do
+not cut the throughput.
+
+Size
+~~~~
+
+The first synthesis of the full RTL gives 57,238 cells and 18,180 registers
+against the planned 37,300 cells and 14,500 flip-flops, with 9,435 um2 of
+cells (the plan estimated 8,300 um2 after placement). The count is over the
+plan because every structure reserves at admission: the channel queues hold
+four places of 84 bits each (2,770 flip-flops against 1,400), and the miss
+queue (15,600 cells) and tracker (17,100 cells) write each entry from either
+lane through a two-way multiplexer. A tracker entry costs about 430 cells
+rather than 250. At the floor of 38 entries the tracker would be about 860
+cells smaller; no depth in the accepted range brings the placed count near
+49,000, so the planned size is corrected to the measured one and the design
+is neither padded nor cut.
 
 .. list-table::
    :header-rows: 1
