@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci test-model signoff-ci signoff-early clean
+.PHONY: all ci test-model signoff-ci signoff-early signoff clean
 
 all: ci
 
@@ -19,13 +19,20 @@ include scripts/checks.mk
 test-model:
 	$(PYTHON) -m pytest -q model
 
-# bench, design and mutants through the sign-off command
+# lock, design, bench, coverage and mutants through the sign-off command
 signoff-ci:
-	signoff run signoff/dorsten_cbu.toml --only lock,design,bench,mutants
+	signoff run signoff/dorsten_cbu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # constraints and taps of the placed design
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/dorsten_cbu.toml --early $(PLACED_DEF)
+
+# the whole sign-off: the layout to GDS, the command, then the project's own checks
+signoff: final
+	signoff run signoff/dorsten_cbu.toml -j $(THREADS)
+	$(MAKE) layout-checks
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) reset-xcheck
 
 # everything that CI runs
 ci: test-model signoff-ci ci-flow check-floorplan equivalence signoff-early

@@ -32,8 +32,9 @@ A source must keep valid and its payload stable until ready, as AXI4 requires.
 The unit samples the payload only in the cycle of the handshake. The handshake
 cycle is the request's *arrival* (cycle 0).
 
-Within a bank, eligible sources are served round robin. A source is not
-eligible while any of these holds:
+Within a bank, eligible sources are served round robin. When the miss queue or
+the tracker has room for only one more request and both banks have one, the
+banks take turns. A source is not eligible while any of these holds:
 
 * its memory-side channel has no free place (each channel has four, counted
   from admission to the memory-side handshake),
@@ -269,7 +270,8 @@ Burst completions
 The mesh stop reports each granted burst's completion on ``memcpl0_*`` or
 ``memcpl1_*`` (two a cycle) with its port, direction and ID. A completion frees
 the oldest live tracker entry of that port, direction and ID. A completion that
-matches no live entry is ignored. The mesh stop reports completions only for
+matches no live entry is ignored, and so are the fields of an input whose
+valid is low. The mesh stop reports completions only for
 granted bursts, and never for a burst that it has not received.
 
 Burst tracker
@@ -408,8 +410,8 @@ their values. An AHB access cut by ``hresetn`` has no effect on the core
 unless the core had already performed it. The slave leaves reset on the
 second ``hclk`` rising edge after ``hresetn`` rises, through its synchronizer,
 so the AHB-Lite master must start no transfer before the third edge. An
-address phase on the first or second edge is answered OKAY with read data 0
-and has no effect. The first access from the third edge on is served
+address phase on the first or second edge is answered OKAY with undefined
+read data and has no effect. The first access from the third edge on is served
 normally.
 
 Ports
