@@ -15,11 +15,6 @@ SYNTH_REF = gatesyn ref --top $(FLOW_DESIGN) $(foreach lib,$(FLOW_LIBS),--lib $(
 # Layout: --no-guess ends a stage with an error at a constraint that matches
 # nothing and at every gap that check_setup reports
 PNR_RUN := laypnr --no-guess -exit
-# From the clock tree on, the fast corner is loaded too. Its RVT XOR2 and XNOR2 views lack
-# some arcs that the slow ones have (STA-1122), as sign-off reads them as well. The
-# constraints are read again once the tree stands, and each input delay that names one
-# clock then replaces the one read before (STA-9738), as intended.
-PNR_LATE_RUN := laypnr --no-guess --allow STA-1122,STA-9738 -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Equivalence of the placed netlist with the RTL

@@ -1,0 +1,23 @@
+# Layout tool hooks from the clock tree on
+
+# From the clock tree on, setup is judged on global routes and at sign-off, and the
+# unread input ahb_htrans[0] counts as an open end once the budgets follow the tree
+proc hook_end_spares {} {
+  check_run {placement power_grid clocked}
+}
+
+proc hook_end_cts {} {
+  check_run {placement power_grid clocked}
+}
+
+proc hook_end_route {} {
+  check_run {placement power_grid clocked routed}
+}
+
+proc hook_end_final {} {
+  check_run {placement power_grid clocked routed route_violations}
+}
+
+proc hook_end_eco {} {
+  check_run {placement power_grid clocked routed}
+}
