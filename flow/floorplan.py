@@ -154,7 +154,8 @@ def main():
     back = regions["back_gap"]
     channel = regions["tagbit_channel"]
     pocket = regions["lane_pocket"]
-    column_height = line_h + way_tag_h
+    stack_gap = regions["stack_gap"]
+    column_height = line_h + stack_gap + way_tag_h
     column_y = snap_down(core[1] + (core_height - column_height) / 2, row)
     data_y = snap_down(core[1] + (core_height - data_h) / 2, row)
     tag_y = snap_down(core[1] + (core_height - line_h) / 2, row)
@@ -172,7 +173,7 @@ def main():
     for way, (left, orient) in enumerate(column_x):
         # the narrow tag macro lines up with the pin edge of the line macro
         tag_x = left if orient == "R0" else round(left + line_w - way_tag_w, 4)
-        slots[f"way{way}_line"] = {"x": left, "y": round(column_y + way_tag_h, 4), "orient": orient}
+        slots[f"way{way}_line"] = {"x": left, "y": round(column_y + way_tag_h + stack_gap, 4), "orient": orient}
         slots[f"way{way}_tag"] = {"x": tag_x, "y": column_y, "orient": orient}
     tagbit_span = (core[0] + regions["ahb"], x - back)
 

@@ -187,3 +187,6 @@ flow-picture: $(FLOW_BUILD)/place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(FLOW_BUILD)/picture.log 2>&1
 	@echo "flow: picture in $(FLOW_BUILD)/place.png"
+
+# Clock tree, spare cells, routing, GDS and the layout's own checks
+include flow/layout.mk

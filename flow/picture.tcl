@@ -18,4 +18,8 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $unit}}]
-save_image -area $area -resolution 0.25 $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)

@@ -8,8 +8,19 @@ foreach lef $::env(SC_LEF) {
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Slow corner alone, or slow for setup and fast for hold once the clock tree stands
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -21,9 +32,15 @@ if {[info exists ::env(STAGE_NETLIST)]} {
   read_db $::env(STAGE_INPUT)
 }
 
-# Constraints, with scan_en and test_mode free
+# Constraints, with scan_en and test_mode free, and port budgets from the tree once it stands
 set ::env(SDC_MODE) flow
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set_propagated_clock [all_clocks]
+}
 
 # Wire values
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -8,3 +8,7 @@ place_tag_notices,place,-48.1,-873.6,-5.2,1959,not routed,20018
 place_lane_regions,place,-629.1,-126572.0,-5.3,59558,not routed,20213
 ci_failing_steps,floorplan to place (failed on purpose),,,,,,
 place_current,place,-10.1,-21.1,-5.3,1198,not routed,20006
+cts_trunk,cts (trunk dropped),,,,,not routed,
+route_macro_stack,route (4 violations),0.3,0.0,5.6,0,4,
+route_first,final,4.4,0.0,6.3,0,0,22440
+route_spare_share,route (3 violations),,,,0,3,

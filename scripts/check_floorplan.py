@@ -237,11 +237,16 @@ def main():
         small = [n for n in ways if macros[n]["master"] == "fakeram7_256x32"]
         if len(lines) != 4 or len(small) != 4:
             places.append("the tag-bit columns west of bank 0 do not hold four ways")
+        # the gap that the floorplan keeps between a way's two macros, up to one row more
+        # where the macro's place snaps to the grid
+        stack_gap = round(settings["regions"]["stack_gap"] * unit)
+        row = round(settings["outline"]["row_height"] * unit)
         for line in lines:
             edge = boxes[line][2] if facing(line) == "east" else boxes[line][0]
             partner = [s for s in small if facing(s) == facing(line)
                        and (boxes[s][2] if facing(s) == "east" else boxes[s][0]) == edge
-                       and (boxes[s][3] == boxes[line][1] or boxes[s][1] == boxes[line][3])]
+                       and any(stack_gap <= gap < stack_gap + row
+                               for gap in (boxes[line][1] - boxes[s][3], boxes[s][1] - boxes[line][3]))]
             if len(partner) != 1:
                 places.append(f"{unescape(line)} has no tag macro stacked on its pin edge")
     else:

@@ -1,0 +1,51 @@
+# Clock trees and timing repair
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
+# Estimate clock wires on M5, whose resistance the upper tree sees, not the platform's mean
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the macros off the clock, as the tree builder would give them a tree of their own
+set macro_clocks [detach_macro_clocks clk_core]
+puts "clock: [llength $macro_clocks] macro clock pins taken off clk_core"
+
+# Trees of both clocks, balanced through the clock gates, in LVT buffers
+clock_tree_synthesis -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
+  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr root_only
+
+# Macros join the register tree
+attach_macro_clocks $macro_clocks [[ord::get_db_block] findNet clk_core] $::env(CLOCK_MACRO_CELL)
+detailed_placement
+
+# Constraints again, now with port budgets from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+
+# Slew and load, then setup at the slow corner and hold at the fast one
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+
+# Checks that end the stage
+check_placement -verbose
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+
+# Report
+estimate_parasitics -placement
+report_clock_latency -corner slow
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack > $::env(RESULTS_DIR)/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack >> $::env(RESULTS_DIR)/cts_paths.txt
+
+write_stage cts

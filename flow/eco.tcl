@@ -1,0 +1,23 @@
+# Timing repair on the routed design
+
+source $::env(FLOW_DIR)/setup.tcl
+
+# Extracted wires at both corners
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup and hold on the extracted wires, route the changes, and undo rounds that lose
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules]
+
+# Report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack > $::env(RESULTS_DIR)/eco_paths.txt
+
+write_stage eco

@@ -1,0 +1,36 @@
+# Hand-off views of one corner
+
+# Kit, the corner's Liberty and the final layout
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_INPUT)
+set_thread_count $::env(NUM_CORES)
+
+# Functional constraints without the driving cells, which a timing model would
+# otherwise count into every arc
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted wires, with the strap layers' resistance that the platform leaves out
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Timing model, and once for all corners the abstract, parasitics and constraints
+set dir $::env(VIEW_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) $dir/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "SS"} {
+  write_abstract_lef $dir/$::env(DESIGN_NAME).lef
+  write_spef $dir/$::env(DESIGN_NAME).spef
+  write_sdc $dir/$::env(DESIGN_NAME).sdc
+}
+puts "views: $::env(VIEW_CORNER) written"
