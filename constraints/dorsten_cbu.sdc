@@ -39,9 +39,13 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 # Shift mode holds every scan flop on its scan input and bypasses the reset synchronizers.
+# Both resets are held inactive while the chains shift, so their bypassed paths to the
+# port handshakes carry no transition in this mode.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports rst_core_n]
+  set_case_analysis 1 [get_ports hresetn]
 }
 
 # Drivers and loads

@@ -11,6 +11,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Put a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, the scan enable among them
 repair_design -slew_margin 10 -cap_margin 10
 
