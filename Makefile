@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci test-model signoff-ci signoff-early signoff clean
+.PHONY: all ci test-model signoff-ci signoff-early signoff readme-picture clean
 
 all: ci
 
@@ -33,6 +33,10 @@ signoff: final
 	$(MAKE) layout-checks
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) reset-xcheck
+
+# the README's layout picture, from the final layout's picture
+readme-picture: picture
+	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
 ci: test-model signoff-ci ci-flow check-floorplan equivalence signoff-early

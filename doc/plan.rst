@@ -186,9 +186,10 @@ is neither padded nor cut.
      - 84 um / 64 nm
      - 1,312, of which 60% (787) are budgeted
    * - Spare cells
-     - 3% of 8,300 um2 in 24 groups, two rows at a quarter and three
-       quarters of the height, 36 um apart
-     - about 10 um2 a group; farthest core point 28.8 um
+     - 3% of the cell area in 29 groups: two rows of 13 at a quarter and
+       three quarters of the height, 36 um apart, and one group beside each
+       lane and the error log
+     - farthest core point 28.8 um planned, 28.1 um measured
 
 Floorplan
 ---------
@@ -226,7 +227,9 @@ data macros, and only narrow buses cross a macro column.
      -
 
 Every macro pin edge has a channel of at least 10 um in front of it for hold
-buffers. Macros are placed R0, MY, MX or R180, never turned by 90 degrees.
+buffers. A tag-bit column's line macro stands 0.54 um above its tag macro,
+because abutted macros left the lowest line-macro pin too close to the tag
+macro for the router. Macros are placed R0, MY, MX or R180, never turned by 90 degrees.
 The buses that cross a column are the validator's tag-bit and fill-data path
 over bank 0 and the tag-bit columns (about 200 signals) and the AHB-Lite
 handshake (about 70), each within 60% of the M6 tracks over the column.
@@ -256,12 +259,18 @@ acknowledge and the data they qualify), the interrupt level, each domain's
 reset state and the two resets cross between them, each through a two-flop
 synchronizer or as data held stable under a synchronized qualifier.
 
-``clk_core`` enters on the west and runs in a trunk along the die's centre
-line, on a non-default rule with LVT buffers, to tap buffers about every
-60 um, below which the tree builder builds the leaves. The macros' clock pins
-hang on the register tree. The farthest register is about 490 um of wire from
-the clock pin, so the targets at the slow corner are a skew of at most 40 ps
-and an insertion delay of at most 450 ps.
+The plan was a ``clk_core`` trunk along the die's centre line, on a
+non-default rule with LVT buffers, to tap buffers about every 60 um, with the
+tree builder's leaves below the taps. The farthest register is about 490 um
+of wire from the clock pin, so the targets at the slow corner are a skew of at
+most 40 ps and an insertion delay of at most 450 ps. Built on the placed
+design, the trunk left the 126 gated branches about 150 ps behind the
+registers on the taps (a spread of 420 ps), so the clock is built by the tree
+builder over the whole net instead, with LVT buffers, a non-default rule on
+its root nets and clock wires estimated on M5. The macros' clock pins are
+taken off the clock before the tree and hung on the register tree after it.
+This tree has 266 ps of insertion delay and 59.8 ps of skew at the slow
+corner, so the skew target is missed.
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. Full scan uses 16 chains, none mixing clocks and none ending on a
@@ -305,3 +314,29 @@ Revision A1 changes only V1 to M7, using spare cells:
 Each change is a script on the routed A0 database, with its RTL change as a
 patch in ``eco/``, proved equal to the patched RTL and signed off with the
 same limits.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``ae791d7``, the last change to ``rtl/``, with the
+bench passing every run and the coverage check at 99.2% of lines and 98.7%
+of branches. From here on an RTL change needs a reason from a report, a
+review or a failing test.
+
+The outline is fixed from the measured area: 9,435 um2 of synthesized cells
+and 8,427 um2 of macros at 50% starting utilization, with the height set by
+the 84 um data macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 411.59 x 90.72 um (37,339 um2)
+   * - Core
+     - 408.35 x 87.48 um
+   * - Aspect ratio
+     - 4.54:1
+   * - Starting utilization
+     - 50.0%
