@@ -23,8 +23,9 @@ The mesh stop must:
 * complete bursts of one port, direction and ID in the order it received
   them, as AXI4 requires,
 * present on ``memtag_*`` the 1 KiB line address of every store that changes
-  a memory tag bit or writes over a tagged granule, and hold the store back
-  until the handshake,
+  a memory tag bit or writes over a tagged granule, hold the store back
+  until the handshake, and answer every fill read issued after the handshake
+  with the stored data,
 * tie the fill master's ``ARLEN`` to 0, ``ARSIZE`` to 4 (16 bytes) and
   ``ARBURST`` to INCR, because the fill master issues only single 16-byte
   reads.

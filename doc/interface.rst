@@ -608,8 +608,7 @@ Where requests meet
      - Cannot happen: a sweep can only be started once the walk has ended.
    * - Fill against tag-bit flush or tag invalidation
      - A fill from an earlier epoch, or of a line invalidated while in flight,
-       is not installed. A fill of a line that the sweep has not reached is
-       installed and dropped when the walk reaches it.
+       is not installed. No fill is installed while the flush runs.
    * - Completion against allocation
      - A completion never matches the entry allocated in the same cycle,
        because the mesh stop has not received that burst yet.

@@ -221,8 +221,11 @@ On ``sweep_start`` while idle it copies the range, toggles ``epoch``, pulses
 walks index 0 to 255 of both banks in its slots (``sweep_req``,
 ``s1_sweep_slot``, ``swp_op_*``), reads tag and data, decodes with
 ``cbu_cap_decode``, and writes a zero tag where the entry is valid and
-overlaps the range. It flushes the tag-bit cache through ``tflush_*``. When
-both have ended it toggles ``gen``. It then pulses ``done`` and clears
+overlaps the range. It flushes the tag-bit cache through ``tflush_*``. The
+walk has ended when its last write has been performed, not when its last
+index has been read; ``gen`` toggles in the next cycle. Done does not wait
+for the tracker's marking scan, which takes at most 48 cycles against the
+walk's 256 indexes. It then pulses ``done`` and clears
 ``busy`` once ``lane_old_gen``, ``mq_old_gen``, ``eg_old_gen``,
 ``fill_old_busy`` and ``trk_marked_live`` are all low.
 
