@@ -269,8 +269,8 @@ registers on the taps (a spread of 420 ps), so the clock is built by the tree
 builder over the whole net instead, with LVT buffers, a non-default rule on
 its root nets and clock wires estimated on M5. The macros' clock pins are
 taken off the clock before the tree and hung on the register tree after it.
-This tree has 266 ps of insertion delay and 59.8 ps of skew at the slow
-corner, so the skew target is missed.
+On the layout of commit ``b564e55`` this tree has 248 ps of insertion delay
+and 58.3 ps of skew at the slow corner, so the skew target is missed.
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. Full scan uses 16 chains, none mixing clocks and none ending on a
