@@ -21,3 +21,10 @@ proc hook_end_final {} {
 proc hook_end_eco {} {
   check_run {placement power_grid clocked routed}
 }
+
+# Timing repair on the routed design: the layout tool's own command repairs on extracted
+# wires, routes the changes and undoes rounds that lose
+proc hook_repair_routed {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
