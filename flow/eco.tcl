@@ -11,8 +11,7 @@ report_worst_slack -min
 report_tns
 
 # Repair setup and hold on the extracted wires, route the changes, and undo rounds that lose
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules]
+hook_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
 
 # Report
 report_worst_slack -max
