@@ -13,3 +13,5 @@ route_macro_stack,route (4 violations),0.3,0.0,5.6,0,4,
 route_first,final,4.4,0.0,6.3,0,0,22440
 route_spare_share,route (3 violations),,,,0,3,
 signoff_second,final (whole sign-off),0.9,0.0,7.3,0,4 rules,22414
+route_pdn_stacks,final (DRC check only),-38.7,,6.8,0,2 rules,
+place_port_buffers,route (2 violations),-112.4,-3931.9,2.6,0,2,
