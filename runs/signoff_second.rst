@@ -23,9 +23,11 @@ Lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, lvs,
 corners, parasitics and slack passed; antenna, frozen and rebuilt had nothing
 to judge. The constraint audit behind clocks, sdc, constrained and
-exceptions ran single-threaded for over 40 minutes in func and shift at SS
-and had not ended when the results were recorded; those checks are unjudged
-on this layout.
+exceptions ran single-threaded for over an hour in func and shift at SS,
+port by port (past the device ports of port 3 after 60 minutes, with the
+timer warning that clk_core and hclk have no common period), and had not
+ended when the results were recorded; those checks are unjudged on this
+layout. On the placed layout the early run judges them in about 5 minutes.
 
 .. list-table::
    :header-rows: 1
