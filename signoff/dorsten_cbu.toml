@@ -1,6 +1,6 @@
 include = "signoff/dorsten_cbu.limits.toml"
 design = "design.json"
-patience = 2
+patience = 3
 
 [files]
 synth = "build/dorsten_cbu/synth.v"
