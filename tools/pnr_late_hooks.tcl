@@ -28,3 +28,9 @@ proc hook_repair_routed {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Even out the standing clock trees once the macros hang on them, by skew alone, within
+# the limit in ps that the flow gives
+proc hook_even_clock_trees {max_skew} {
+  repair_clock_tree -max_skew $max_skew -no_timing
+}
