@@ -135,12 +135,16 @@ def main():
     if counts != expected:
         sys.exit(f"floorplan: expected macros {expected}, found {counts}")
 
-    # Size the outline from the starting utilization
+    # The fixed outline; the starting utilization that this netlist gives in it
     row = outline["row_height"]
     site = outline["site_width"]
     space = outline["core_space"]
     core_height = round(outline["core_rows"] * row, 4)
-    core_width = snap((cell_area + macro_area) / outline["utilization"] / core_height, site)
+    core_width = outline["core_width"]
+    if abs(core_width / site - round(core_width / site)) > 1e-6:
+        sys.exit(f"floorplan: core width {core_width} um is no whole number of {site} um sites")
+    print(f"floorplan: starting utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}% "
+          f"(target {100 * outline['utilization']:.0f}%)")
     die_width = round(core_width + 2 * space, 4)
     die_height = round(core_height + 2 * space, 4)
     core = (space, space, round(space + core_width, 4), round(space + core_height, 4))
