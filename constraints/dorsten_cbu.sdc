@@ -137,6 +137,10 @@ if {$mode eq "flow"} {
   set test_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside 0 $test_controls
   set_input_delay {*}$ahb_outside -add_delay 0 $test_controls
+  # test_mode is static in both sign-off modes: func holds it at 0 and shift at 1 by
+  # case analysis above, so no path from it is timed there. Leave its paths out of the
+  # flow's own repair too, which would otherwise spend cells on them.
+  set_false_path -from [get_ports test_mode]
 }
 
 # Crossings between clk_core and hclk
