@@ -16,7 +16,10 @@ FLOW_THREADS := 4
 # Kit
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB_DIR := $(FLOW_PLATFORM)/lib/NLDM
+# synthesis and placement map to RVT and LVT; from the clock tree on, repair may also
+# take SLVT cells, which the specification allows up to 28% of the cells
 FLOW_VTS := RVT LVT
+FLOW_LATE_VTS := RVT LVT SLVT
 FLOW_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 FLOW_LIBS := $(foreach vt,$(FLOW_VTS),\
   $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -25,8 +28,16 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),\
   $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
   $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+FLOW_LATE_LIBS := $(foreach vt,$(FLOW_LATE_VTS),\
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
 FLOW_TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
-FLOW_SC_LEF := $(foreach vt,R L,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# every flavour's cell views from the floorplan on, so that late repair can swap them in
+FLOW_SC_LEF := $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_MACRO_LEF := $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
 
 # Cells kept out: thin and slow variants, DFFHQx4 that has no scan twin, scan flops

@@ -6,7 +6,7 @@ include tools/late.mk
 LATE_THREADS := 8
 
 # Fast corner for hold, same cells and macros
-FLOW_FAST_LIBS := $(foreach vt,$(FLOW_VTS),\
+FLOW_FAST_LIBS := $(foreach vt,$(FLOW_LATE_VTS),\
   $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
   $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
@@ -37,19 +37,18 @@ CLOCK_MAX_SLEW := 60
 SETUP_MARGIN := 10
 HOLD_MARGIN := 5
 # routing: capacity kept back on every layer, and the setup miss (ps) on global routes
-# beyond which the detailed route does not start. The flow's own constraints time test_mode
-# against hclk into the device ready outputs, a path of 60 ps over that neither sign-off
-# mode has, so the bound sits above it.
+# beyond which the detailed route does not start
 ROUTE_ADJUSTMENT := 0.15
 ROUTE_MAX_MISS := 60
 # repair on extracted wires, margins in ps
 ECO_SETUP_MARGIN := 2
 ECO_HOLD_MARGIN := 2
 # final
-FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-# Environment of the stages from the clock tree on
-LATE_ENV = $(FLOW_ENV) NUM_CORES=$(LATE_THREADS) FLOW_HOOKS=$(CURDIR)/$(PNR_LATE_HOOKS) FAST_LIB_FILES="$(FLOW_FAST_LIBS)" \
+# Environment of the stages from the spare cells on, with the slow views of every flavour
+LATE_ENV = $(FLOW_ENV) LIB_FILES="$(FLOW_LATE_LIBS)" NUM_CORES=$(LATE_THREADS) FLOW_HOOKS=$(CURDIR)/$(PNR_LATE_HOOKS) FAST_LIB_FILES="$(FLOW_FAST_LIBS)" \
   SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) SPARE_CELLS="$(SPARE_CELLS)" SPARE_TIE=$(SPARE_TIE) \
   CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_ROOT_CELL=$(CLOCK_ROOT_CELL) CLOCK_MACRO_CELL=$(CLOCK_MACRO_CELL) \
   CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) \
@@ -126,7 +125,7 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 final: gds picture
 
 # GDS: cells from the kit's GDS, macros as their LEF pins, the grid up to M9
-FLOW_CELL_GDS := $(foreach vt,R L,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_CELL_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 gds: $(FLOW_BUILD)/final.gds
 
@@ -157,7 +156,7 @@ CHECK_LEFS := $(FLOW_SC_LEF) $(FLOW_MACRO_LEF)
 
 check-clocks: $(FINAL_DEF)
 	$(PYTHON) scripts/check_clocks.py --def $(FINAL_DEF) --sdc $(FLOW_SDC) --tech-lef $(FLOW_TECH_LEF) \
-	  --sc-lef $(FLOW_SC_LEF) --macro-lef $(FLOW_MACRO_LEF) --lib-dir $(FLOW_LIB_DIR) --vts $(FLOW_VTS) \
+	  --sc-lef $(FLOW_SC_LEF) --macro-lef $(FLOW_MACRO_LEF) --lib-dir $(FLOW_LIB_DIR) --vts $(FLOW_LATE_VTS) \
 	  --macros $(FLOW_MACROS) --rcx $(FLOW_PLATFORM)/rcx_patterns.rules --threads $(FLOW_THREADS) \
 	  --work $(FLOW_BUILD)/clocks --skew 40 --insertion 450
 
@@ -180,7 +179,7 @@ include tools/views.mk
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
-corner_libs = $(foreach vt,$(FLOW_VTS),\
+corner_libs = $(foreach vt,$(FLOW_LATE_VTS),\
   $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
