@@ -22,7 +22,7 @@ $(FLOW_BUILD)/kit/%_fast.lib: $(FLOW_LIB_DIR)/%.lib
 # Settings by stage
 # spare cells: share of the cell area at placement, which keeps 3% of the final one after
 # the tree and repair have added their cells; group pitch along the strip (um); cells of one group
-SPARE_SHARE := 0.035
+SPARE_SHARE := 0.04
 SPARE_PITCH := 32
 SPARE_CELLS := SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R \
   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
