@@ -26,21 +26,29 @@ config = options.lefdef_config
 config.lef_files = lefs
 config.read_lef_with_def = False
 
-# Read the layout with every cell left empty, then fill the cells from their GDS, and
-# the macros, which have none, with the pins of their LEF views
+# Read the layout with every cell left empty, then fill the cells from their GDS. The
+# kit's memories have no layout, only LEF views, so they stay empty cells: black boxes,
+# which the sign-off reads as their LEF pins. Their rows and columns are not drawn here,
+# and drawing the LEF pins alone would make the abstract's 24 nm pin squares and their
+# spacing to its own supply stripes look like the top's metal.
 config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
 for path in cell_gds:
     layout.read(path)
     print(f"gds: cells from {path}")
-pin_options = options.dup()
-pin_config = pin_options.lefdef_config
-pin_config.lef_files = []
-pin_options.lefdef_config = pin_config
+black_boxes = set()
 for path in macro_lefs.split():
-    layout.read(path, pin_options)
-    print(f"gds: macro pins from {path}")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                black_boxes.add(words[1])
+for name in sorted(black_boxes):
+    if layout.has_cell(name):
+        cell = layout.cell(name)
+        cell.ghost_cell = False
+        print(f"gds: {name} kept as an empty cell, a black box")
 
 # Drop the library cells that the layout does not use
 for cell in list(layout.top_cells()):
@@ -50,7 +58,8 @@ tops = [cell.name for cell in layout.top_cells()]
 if tops != [top]:
     print(f"gds: expected the one top cell {top}, found {tops}")
     sys.exit(1)
-empty = [cell.name for cell in layout.each_cell() if (cell.is_empty() or cell.is_ghost_cell()) and cell.name != top]
+empty = [cell.name for cell in layout.each_cell()
+         if (cell.is_empty() or cell.is_ghost_cell()) and cell.name != top and cell.name not in black_boxes]
 if empty:
     print(f"gds: cells without shapes: {' '.join(sorted(empty)[:20])}")
     sys.exit(1)

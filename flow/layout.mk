@@ -124,7 +124,7 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 # Everything to GDS and the picture
 final: gds picture
 
-# GDS: cells from the kit's GDS, macros as their LEF pins, the grid up to M9
+# GDS: cells from the kit's GDS, macros as empty cells, the grid up to M9
 FLOW_CELL_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 gds: $(FLOW_BUILD)/final.gds
