@@ -2,10 +2,14 @@ include = "signoff/dorsten_cbu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of the layout that is judged; -D layout=FOLDER judges another build
+[vars]
+layout = "build/dorsten_cbu"
+
 [files]
-synth = "build/dorsten_cbu/synth.v"
-def = "build/dorsten_cbu/final.def"
-gds = "build/dorsten_cbu/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
