@@ -27,6 +27,12 @@ estimate_parasitics -placement
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 
+# Even out the trees with the macros on them, by skew alone
+hook_even_clock_trees $::env(CLOCK_MAX_SKEW)
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -corner slow
+
 # Slew and load, then setup at the slow corner and hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
