@@ -25,3 +25,11 @@ proc hook_end_place {} {
 proc hook_end_report {} {
   check_run {placement power_grid clocked timed}
 }
+
+# Further options of a command in this tool: the placer's seed, pinned by the flow
+proc hook_options {command} {
+  switch -- $command {
+    global_placement { return [list -random_seed $::env(PLACE_SEED)] }
+  }
+  return {}
+}

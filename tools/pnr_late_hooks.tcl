@@ -34,3 +34,23 @@ proc hook_repair_routed {setup_margin hold_margin rules} {
 proc hook_even_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew -no_timing
 }
+
+# Further options of a command in this tool: the tree builder's own bounds on skew and
+# on the slew at the registers
+proc hook_options {command} {
+  switch -- $command {
+    clock_tree_synthesis { return [list -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)] }
+  }
+  return {}
+}
+
+# Extraction: the tool reads the kit's rules first, and extracts for timing
+proc hook_extract {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# The router's rule check of the standing wires
+proc hook_check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
