@@ -13,7 +13,7 @@ puts "clock: [llength $macro_clocks] macro clock pins taken off clk_core"
 
 # Trees of both clocks, balanced through the clock gates, in LVT buffers
 clock_tree_synthesis -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -apply_ndr root_only
+  -apply_ndr root_only {*}[tool_options clock_tree_synthesis]
 
 # Macros join the register tree
 attach_macro_clocks $macro_clocks [[ord::get_db_block] findNet clk_core] $::env(CLOCK_MACRO_CELL)
@@ -24,14 +24,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency -corner slow
-report_clock_latency -corner fast
+report_clock_latency
 
 # Even out the trees with the macros on them, by skew alone
-hook_even_clock_trees $::env(CLOCK_MAX_SKEW)
+even_clock_trees $::env(CLOCK_MAX_SKEW)
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -corner slow
+report_clock_latency
 
 # Slew and load, then setup at the slow corner and hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10
@@ -46,7 +45,7 @@ check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 
 # Report
 estimate_parasitics -placement
-report_clock_latency -corner slow
+report_clock_latency
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

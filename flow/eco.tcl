@@ -4,14 +4,13 @@ source $::env(FLOW_DIR)/setup.tcl
 
 # Extracted wires at both corners
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_wires $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Repair setup and hold on the extracted wires, route the changes, and undo rounds that lose
-hook_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
+repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
 
 # Report
 report_worst_slack -max

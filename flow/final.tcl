@@ -8,15 +8,15 @@ global_connect
 check_placement -verbose
 
 # Router rule check and antennas on the final wires
-detailed_route -check_only -output_drc $::env(RESULTS_DIR)/final_drc.rpt
+check_routes $::env(RESULTS_DIR)/final_drc.rpt
 check_antennas -report_file $::env(RESULTS_DIR)/final_antennas.rpt
 
 # Timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_clock_latency -corner slow
+report_clock_latency
 report_design_area
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack > $::env(RESULTS_DIR)/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack >> $::env(RESULTS_DIR)/final_paths.txt

@@ -84,7 +84,7 @@ define flow_stage
 endef
 
 STAMP = $(PYTHON) flow/stamp.py
-FLOW_COMMON := flow/flow.mk $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC) tools/tools.mk $(PNR_HOOKS)
+FLOW_COMMON := flow/flow.mk $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/steps.tcl $(FLOW_SDC) tools/tools.mk $(PNR_HOOKS)
 PLACED_DEF := $(FLOW_BUILD)/place.def
 
 .PHONY: synth floorplan place ci-flow check-floorplan flow-report flow-picture FORCE

@@ -65,6 +65,7 @@ if {![info exists ::env(STAGE_NETLIST)]} {
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
+source $::env(FLOW_DIR)/steps.tcl
 proc stage_end {name} {
   if {[llength [info procs ::hook_end_$name]]} {
     ::hook_end_$name

@@ -10,6 +10,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(NUM_CORES)
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+source [file dirname [info script]]/steps.tcl
 
 # Functional constraints without the driving cells, which a timing model would
 # otherwise count into every arc
@@ -22,8 +26,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Timing model, and once for all corners the abstract, parasitics and constraints
 set dir $::env(VIEW_DIR)
