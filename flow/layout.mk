@@ -196,8 +196,9 @@ $(VIEW_DIR)/no_driver.sdc: $(FLOW_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/no_driver.sdc $(FLOW_SCRIPTS)/views.tcl tools/views.mk
-	$(FLOW_ENV) NUM_CORES=$(VIEW_THREADS) STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb VIEW_CORNER=$* \
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/no_driver.sdc $(FLOW_SCRIPTS)/views.tcl \
+  $(FLOW_SCRIPTS)/steps.tcl tools/views.mk $(PNR_LATE_HOOKS)
+	$(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_LATE_HOOKS) NUM_CORES=$(VIEW_THREADS) STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb VIEW_CORNER=$* \
 	  VIEW_LIBS="$(call corner_libs,$*)" VIEW_SDC=$(CURDIR)/$(VIEW_DIR)/no_driver.sdc VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
 	  $(PNR_VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
