@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 # Estimate clock wires on M5, whose resistance the upper tree sees, not the platform's mean
 set_wire_rc -clock -layer M5
@@ -18,6 +19,9 @@ clock_tree_synthesis -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_R
 # Macros join the register tree
 attach_macro_clocks $macro_clocks [[ord::get_db_block] findNet clk_core] $::env(CLOCK_MACRO_CELL)
 detailed_placement
+
+# Scan chains in the order of the tree's leaves, so that most hops need no hold buffer
+reorder_chains_by_leaf
 
 # Constraints again, now with port budgets from the registers' mean clock arrival
 set ::clock_tree_built 1

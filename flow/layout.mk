@@ -85,7 +85,7 @@ $(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/spares.inputs
 cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD)/cts.inputs: FORCE $(FLOW_BUILD)/spares.odb
-	@$(STAMP) $@ $(FLOW_BUILD)/spares.odb $(LATE_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl \
+	@$(STAMP) $@ $(FLOW_BUILD)/spares.odb $(LATE_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl $(FLOW_SCRIPTS)/scan.tcl \
 	  --text "$(LATE_ENV)" "$(PNR_VERSION)"
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs

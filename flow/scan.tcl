@@ -226,3 +226,157 @@ proc stitch_chains {chain_clocks scan_in scan_out scan_enable gate_cell} {
   }
   puts "scan: [remove_dangling] dangling cells removed"
 }
+
+# What feeds a flop's scan input, through buffers and inverters: {source cells}, where the source is
+# the flop before it in its chain, a chain's input gate, or a tie for a spare flop
+proc scan_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  set buffers {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list $inst $buffers]
+  }
+  return [list "" $buffers]
+}
+
+# Order each chain anew once the clock tree stands, so that flops on one leaf of the tree
+# follow each other: a hop between two such flops has no clock skew and needs no hold
+# buffer. A chain keeps its flops, its first flop and its last, so the chains keep their
+# lengths and clocks, and none comes to end on a synchronizer's first stage. The leaves
+# follow each other in the order that stitching by place gave their flops.
+proc reorder_chains_by_leaf {} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set heads {}
+  set old_buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [scan_source $inst] source buffers
+    if {$source eq ""} {
+      continue
+    }
+    if {[regexp {^SDFH} [[$source getMaster] getName]]} {
+      dict set next [$source getName] $inst
+    } elseif {[regexp {^scan_in_gate_} [$source getName]]} {
+      lappend heads $inst
+    } else {
+      continue
+    }
+    lappend old_buffers {*}$buffers
+  }
+
+  set before 0
+  set after 0
+  set total 0
+  foreach head $heads {
+    # the chain as stitched
+    set chain [list $head]
+    while {[dict exists $next [[lindex $chain end] getName]]} {
+      lappend chain [dict get $next [[lindex $chain end] getName]]
+      if {[llength $chain] > 100000} {
+        error "scan: the chain from [$head getName] does not end"
+      }
+    }
+    set count [llength $chain]
+    if {$count < 3} {
+      continue
+    }
+    # its inner flops by leaf, the leaves by the mean place of their flops in the chain
+    set leaf_of [dict create]
+    set members [dict create]
+    set sum [dict create]
+    set index 0
+    foreach flop $chain {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      dict set leaf_of [$flop getName] $leaf
+      if {$index > 0 && $index < $count - 1} {
+        dict lappend members $leaf $flop
+        dict incr sum $leaf $index
+      }
+      incr index
+    }
+    set first_leaf [dict get $leaf_of [[lindex $chain 0] getName]]
+    set last_leaf [dict get $leaf_of [[lindex $chain end] getName]]
+    set keyed {}
+    dict for {leaf flops} $members {
+      set rank [expr {double([dict get $sum $leaf]) / [llength $flops]}]
+      if {$leaf eq $first_leaf} {
+        set rank -1
+      } elseif {$leaf eq $last_leaf} {
+        set rank $count
+      }
+      lappend keyed [list $rank $leaf]
+    }
+    set order [list [lindex $chain 0]]
+    foreach item [lsort -real -index 0 $keyed] {
+      lappend order {*}[dict get $members [lindex $item 1]]
+    }
+    lappend order [lindex $chain end]
+    if {[llength $order] != $count} {
+      error "scan: reordering the chain from [$head getName] lost flops"
+    }
+    # hops within one leaf, before and after
+    for {set k 1} {$k < $count} {incr k} {
+      if {[dict get $leaf_of [[lindex $chain $k] getName]] eq [dict get $leaf_of [[lindex $chain [expr {$k - 1}]] getName]]} {
+        incr before
+      }
+      if {[dict get $leaf_of [[lindex $order $k] getName]] eq [dict get $leaf_of [[lindex $order [expr {$k - 1}]] getName]]} {
+        incr after
+      }
+    }
+    incr total [expr {$count - 1}]
+    # each inner flop's scan input from the output of the flop before it
+    for {set k 1} {$k < $count} {incr k} {
+      set flop [lindex $order $k]
+      set previous [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+    }
+  }
+
+  # buffers and inverters of the old hops that now drive nothing
+  set removed 0
+  set pending $old_buffers
+  while {[llength $pending]} {
+    set again {}
+    foreach inst [lsort -unique $pending] {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+        continue
+      }
+      set in [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && ![llength [$out getITerms]]} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      if {$in ne "NULL"} {
+        foreach iterm [$in getITerms] {
+          if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend again [$iterm getInst]
+          }
+        }
+      }
+    }
+    set pending $again
+  }
+  puts "scan: [llength $heads] chains ordered by clock leaf; hops within a leaf $before of $total before, $after after; $removed buffers of old hops removed"
+  return $after
+}
