@@ -87,21 +87,30 @@ if {$mode eq "shift"} {
   set ahb_delay 1000
 }
 
+# Earliest input arrival. The flow's own mode takes it 10 ps before the sign-off modes'
+# 0: on input paths the flow's own hold figure at the fast corner came out 7 to 9 ps
+# better than sign-off's in every trial layout, so hold repair there keeps that in hand.
+if {$mode eq "flow"} {
+  set input_min -10
+} else {
+  set input_min 0
+}
+
 # clk_core: device ports
 set_input_delay {*}$core_outside -max $device_delay $device_inputs
-set_input_delay {*}$core_outside -min 0 $device_inputs
+set_input_delay {*}$core_outside -min $input_min $device_inputs
 set_output_delay {*}$core_outside -max $device_delay $device_outputs
 set_output_delay {*}$core_outside -min 0 $device_outputs
 
 # clk_core: memory side, fill master, completions and tag notices
 set_input_delay {*}$core_outside -max $memory_delay $memory_inputs
-set_input_delay {*}$core_outside -min 0 $memory_inputs
+set_input_delay {*}$core_outside -min $input_min $memory_inputs
 set_output_delay {*}$core_outside -max $memory_delay $memory_outputs
 set_output_delay {*}$core_outside -min 0 $memory_outputs
 
 # hclk: AHB-Lite slave and interrupt
 set_input_delay {*}$ahb_outside -max $ahb_delay $ahb_inputs
-set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_input_delay {*}$ahb_outside -min $input_min $ahb_inputs
 set_output_delay {*}$ahb_outside -max $ahb_delay $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
@@ -123,11 +132,11 @@ if {$mode ne "func"} {
     set scan_delay 0
   }
   set_input_delay {*}$core_outside -max $scan_delay $core_scan_in
-  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_input_delay {*}$core_outside -min $input_min $core_scan_in
   set_output_delay {*}$core_outside -max $scan_delay $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
   set_input_delay {*}$ahb_outside -max $scan_delay $ahb_scan_in
-  set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
+  set_input_delay {*}$ahb_outside -min $input_min $ahb_scan_in
   set_output_delay {*}$ahb_outside -max $scan_delay $ahb_scan_out
   set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
 }

@@ -35,14 +35,14 @@ CLOCK_MAX_SKEW := 30
 CLOCK_MAX_SLEW := 60
 # repair margins in ps
 SETUP_MARGIN := 10
-HOLD_MARGIN := 5
+HOLD_MARGIN := 8
 # routing: capacity kept back on every layer, and the setup miss (ps) on global routes
 # beyond which the detailed route does not start
 ROUTE_ADJUSTMENT := 0.15
 ROUTE_MAX_MISS := 60
 # repair on extracted wires, margins in ps
 ECO_SETUP_MARGIN := 2
-ECO_HOLD_MARGIN := 2
+ECO_HOLD_MARGIN := 5
 # final
 FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
