@@ -27,12 +27,14 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/dorsten_cbu.toml --early $(PLACED_DEF)
 
-# the whole sign-off: the layout to GDS, the command, then the project's own checks
+# the whole sign-off: the layout to GDS, the command, then the project's own checks;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs are held to
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/dorsten_cbu.toml -j $(THREADS)
-	$(MAKE) layout-checks
+	signoff run signoff/dorsten_cbu.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) reset-xcheck
+	$(MAKE) layout-checks
 
 # the README's layout picture, from the final layout's picture
 readme-picture: picture
