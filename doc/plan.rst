@@ -234,6 +234,9 @@ The buses that cross a column are the validator's tag-bit and fill-data path
 over bank 0 and the tag-bit columns (about 200 signals) and the AHB-Lite
 handshake (about 70), each within 60% of the M6 tracks over the column.
 
+The kit's memories have LEF views and no layout, so the GDS keeps them as
+empty cells, which sign-off reads as black boxes taken as their LEF pins.
+
 Signals route on M1 to M7. The power grid has followpin rails on M1 and M2,
 an M5 and M6 mesh between the macros, and M8 (horizontal) and M9 (vertical)
 straps that carry the current; the block's supply pins are its M9 straps.
@@ -268,13 +271,19 @@ design, the trunk left the 126 gated branches about 150 ps behind the
 registers on the taps (a spread of 420 ps), so the clock is built by the tree
 builder over the whole net instead, with LVT buffers, a non-default rule on
 its root nets and clock wires estimated on M5. The macros' clock pins are
-taken off the clock before the tree and hung on the register tree after it.
-On the layout of commit ``b564e55`` this tree has 248 ps of insertion delay
-and 58.3 ps of skew at the slow corner, so the skew target is missed.
+taken off the clock before the tree and hung on the register tree after it,
+and the layout tool then evens out the trees. On the trial layouts of the
+port, SLVT and scan-order record this tree has about 234 ps of insertion
+delay and 58.2 ps of skew at the slow corner, so the skew target is missed.
+Both ends of the spread are gated branches (the validator's, early, and the
+fill master's, late); the middle 98% of the clock pins lie within 38 ps.
 
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. Full scan uses 16 chains, none mixing clocks and none ending on a
-synchronizer's first stage. Every register group of 16 bits or more is clock
+synchronizer's first stage. The chains are stitched by place after global
+placement and ordered anew by clock leaf once the tree stands, keeping each
+chain's flops and ends, so that most hops join two flops on one leaf and need
+no hold buffer. Every register group of 16 bits or more is clock
 gated, with the gate's test enable on ``scan_en``.
 
 Timing budget
@@ -286,7 +295,9 @@ and on the uncommon clock path, the flip-flop's clock-to-output (about 85 ps)
 and its setup (about 35 ps). A buffered wire costs about 60 to 70 ps per
 100 um there, so a register-to-register path longer than about 150 um gets a
 pipeline stage. Hold is checked at the fast corner with 8 ps of uncertainty.
-SLVT cells stay at or below 28% of all cells.
+SLVT cells stay at or below 28% of all cells. Synthesis and placement map to
+RVT and LVT; from the spare cells on, repair may also take SLVT cells, about
+5% of the cells on the trial layouts.
 
 Port budgets are counted from the mean clock arrival at the registers: device
 ports 410 ps, memory side 365 ps, AHB-Lite 1.0 ns (4.0 ns in shift).
@@ -325,7 +336,9 @@ review or a failing test.
 
 The outline is fixed from the measured area: 9,435 um2 of synthesized cells
 and 8,427 um2 of macros at 50% starting utilization, with the height set by
-the 84 um data macro.
+the 84 um data macro. The floorplan settings hold it as a core width of
+408.348 um, so a later netlist keeps the outline and only its starting
+utilization moves (50.0% for the netlist of the trial layouts).
 
 .. list-table::
    :header-rows: 1

@@ -88,6 +88,14 @@ Changes in trial g, together:
      - 72.7
      - 
      - no
+   * - g8
+     - g6 with 10 ps more hold in hand on inputs in the flow's own mode and
+       a hold margin of 5 ps on the routed design
+     - +6.8 / +8.4
+     - +24.1 / +13.3 (func FF)
+     - 
+     - 
+     - yes
 
 Findings:
 
@@ -114,3 +122,7 @@ Findings:
   chain by leaf after the tree, with its first and last flop kept, made
   16,001 of 18,160 hops stay within one leaf (4,697 before) and halved the
   hold buffers. The scan shift check passes on the reordered chains of g6.
+
+Trial g8 passed every slack and electrical item of the sign-off command
+(setup +24.1 ps at func SS, hold +13.3 ps at FF); its settings are those of
+the fourth whole run.

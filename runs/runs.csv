@@ -15,3 +15,9 @@ route_spare_share,route (3 violations),,,,0,3,
 signoff_second,final (whole sign-off),0.9,0.0,7.3,0,4 rules,22414
 route_pdn_stacks,final (DRC check only),-38.7,,6.8,0,2 rules,
 place_port_buffers,route (2 violations),-112.4,-3931.9,2.6,0,2,
+signoff_third,final (whole sign-off from a clean checkout),-29.4,-222.6,4.4,0,162 (2 rules),13814
+route_black_box_gds,final (DRC check only),,,,,130 and 32 (2 rules of the old grid),
+route_port_slvt_scan (g),final (slack and electrical),74.9,0.0,1.6,0,not judged,
+route_port_slvt_scan (g4),final (slack and electrical),25.6,0.0,2.6,0,not judged,
+route_port_slvt_scan (g6),final (slack and electrical),33.2,0.0,-0.9,0,not judged,
+route_port_slvt_scan (g8),final (slack and electrical),24.1,0.0,13.3,0,not judged,
