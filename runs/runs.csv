@@ -21,3 +21,4 @@ route_port_slvt_scan (g),final (slack and electrical),74.9,0.0,1.6,0,not judged,
 route_port_slvt_scan (g4),final (slack and electrical),25.6,0.0,2.6,0,not judged,
 route_port_slvt_scan (g6),final (slack and electrical),33.2,0.0,-0.9,0,not judged,
 route_port_slvt_scan (g8),final (slack and electrical),24.1,0.0,13.3,0,not judged,
+signoff_fourth,final (whole sign-off from a clean checkout; SIGNOFF PASS),24.1,0.0,13.3,0,0,13245
