@@ -21,20 +21,16 @@ FLOW_LIB_DIR := $(FLOW_PLATFORM)/lib/NLDM
 FLOW_VTS := RVT LVT
 FLOW_LATE_VTS := RVT LVT SLVT
 FLOW_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
-FLOW_LIBS := $(foreach vt,$(FLOW_VTS),\
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-  $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
-FLOW_LATE_LIBS := $(foreach vt,$(FLOW_LATE_VTS),\
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-  $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+# Liberty of the cells of flavours $(1) at corner $(2); the macros' own views come apart
+cell_libs = $(foreach vt,$(1),\
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz)
+FLOW_MACRO_LIBS := $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+FLOW_LIBS := $(call cell_libs,$(FLOW_VTS),SS) $(FLOW_MACRO_LIBS)
+FLOW_LATE_LIBS := $(call cell_libs,$(FLOW_LATE_VTS),SS) $(FLOW_MACRO_LIBS)
 FLOW_TECH_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 # every flavour's cell views from the floorplan on, so that late repair can swap them in
 FLOW_SC_LEF := $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

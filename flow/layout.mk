@@ -6,12 +6,7 @@ include tools/late.mk
 LATE_THREADS := 8
 
 # Fast corner for hold, same cells and macros
-FLOW_FAST_LIBS := $(foreach vt,$(FLOW_LATE_VTS),\
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
+FLOW_FAST_LIBS := $(call cell_libs,$(FLOW_LATE_VTS),FF) \
   $(foreach macro,$(FLOW_MACROS),$(FLOW_BUILD)/kit/$(macro)_fast.lib)
 
 # The macros have one typical view, which the fast corner reads under a name of its own
@@ -179,13 +174,7 @@ include tools/views.mk
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
-corner_libs = $(foreach vt,$(FLOW_LATE_VTS),\
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+corner_libs = $(call cell_libs,$(FLOW_LATE_VTS),$(1)) $(FLOW_MACRO_LIBS)
 
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib) $(FLOW_BUILD)/final.v
