@@ -7,7 +7,9 @@ device port (``dev0`` to ``dev3``) as an AXI4 AR or AW transfer and leaves on
 the memory side of the same port (``mem0`` to ``mem3``), granted or marked
 denied. This document gives what is seen at the ports and registers, fully
 enough to verify the block from it. All times are in cycles of ``clk_core``
-unless ``hclk`` is named.
+unless ``hclk`` is named. Revision A1 differs from revision A0 in two late
+changes, which are marked A1 where they apply. A1 can also be built with the
+second change alone, and it then behaves as A0 wherever change 1 is marked.
 
 Request path
 ------------
@@ -291,6 +293,82 @@ is full. When two denials arrive in one cycle and the log is empty, the one of
 check lane 0 (bank 0) is logged. Software reads the log registers and writes 1
 to ``ERR_RELEASE`` to empty it.
 
+A denial reaches the log in its *log cycle*, the cycle in which it enters its
+memory-side channel queue. For a hit this is cycle 6 after arrival. For every
+denial it is at least one cycle before the request is first valid at the memory
+side, and exactly one cycle before when the channel queue is empty.
+
+Overflow flag (A1, change 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.ERR_OVERFLOW`` (bit 5) is set whenever the log drops a denial:
+
+* every denial whose log cycle finds the log holding an entry, the cycle in
+  which a release reaches the log included,
+* lane 1's denial when both lanes deny in the same cycle and the log is empty.
+
+Writing 1 to bit 5 clears the flag. A drop in the cycle of the clear wins, so
+the flag stays set. The flag raises no interrupt. A core reset clears it, and
+``hresetn`` alone leaves it as it is. In A0 bit 5 reads 0.
+
+The late change asks for the flag when a second violation arrives before the
+log is read. Reading the log registers does not change the log, which keeps its
+entry until it is released, so a denial that arrives after the read and before
+the release is dropped all the same. The release is therefore taken as the
+read. With that rule a denial is flagged exactly when the log cannot capture
+it, and every denial is either logged or sets the flag.
+
+Let *P* be the cycle in which the core performs a register write. The write
+to ``ERR_RELEASE`` reaches the log in cycle *P* + 1, so a denial whose log
+cycle is *P* + 1 or earlier finds the old entry and sets the flag, and the log
+is empty for a denial from cycle *P* + 2 on. A write of 1 to ``STATUS`` bit 5
+clears the flag at the end of cycle *P*.
+
+*P* is not fixed at the ports, because the write crosses from ``hclk`` to
+``clk_core`` and back. Take *t*\ :sub:`a` as the ``hclk`` edge at which the
+slave takes the write's address phase, and *t*\ :sub:`e` as the ``hclk`` edge
+at which the transfer ends with ``ahb_hreadyout`` high. The first edge of *P*
+then lies:
+
+* later than *t*\ :sub:`a` + 2 ``hclk`` + 2 cycles and no later than
+  *t*\ :sub:`a` + 2 ``hclk`` + 4 cycles, when the previous access to a core
+  register ended two or more ``hclk`` cycles before *t*\ :sub:`a`,
+* no earlier than *t*\ :sub:`e` - 5 ``hclk`` - 1 cycle and earlier than
+  *t*\ :sub:`e` - 3 ``hclk`` - 1 cycle, in every case.
+
+These bounds allow each synchronizer one cycle more than its two flip-flops.
+For a denial whose log cycle begins at the edge *d*, they give the outcomes
+below. Where both bounds are known, either one that fixes the outcome holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Against
+     - Fixed outcome
+     - Either outcome
+   * - ``ERR_RELEASE``, log full
+     - any denial
+     - Dropped and flagged when *d* is at most *t*\ :sub:`a` + 2 ``hclk`` +
+       4 cycles or earlier than *t*\ :sub:`e` - 5 ``hclk`` + 1 cycle.
+       Logged, when it is the first of its cycle, when *d* is later than
+       *t*\ :sub:`a` + 2 ``hclk`` + 5 cycles or at least *t*\ :sub:`e` -
+       3 ``hclk``.
+     - Between the two: logged, or dropped and flagged. A denial that is
+       neither logged nor flagged is an error.
+   * - ``STATUS`` bit 5
+     - a dropped denial
+     - Flag clear after the write when *d* is at most *t*\ :sub:`a` +
+       2 ``hclk`` + 2 cycles or earlier than *t*\ :sub:`e` - 5 ``hclk`` -
+       1 cycle. Flag set when *d* is later than *t*\ :sub:`a` + 2 ``hclk`` +
+       3 cycles or at least *t*\ :sub:`e` - 3 ``hclk`` - 2 cycles.
+     - Between the two: set or clear.
+
+For example, with a 500 MHz ``hclk`` and an idle slave, a denied hit whose
+arrival edge is at most 2.18 ns after *t*\ :sub:`a` of a release is flagged,
+one that arrives more than 3.09 ns after it is logged, and the one arrival
+edge between the two may have either outcome.
+
 Registers
 ---------
 
@@ -322,7 +400,7 @@ read 0 and ignore writes. A core access takes 5 to 9 ``hclk`` wait states.
      - STATUS
      - RO, W1C
      - 0 READY, 1 SWEEP_BUSY, 2 SWEEP_DONE (W1C), 3 SWEEP_IGNORED (W1C),
-       4 ERR_VALID
+       4 ERR_VALID, 5 ERR_OVERFLOW (W1C, A1; reads 0 in A0)
    * - 0x00C
      - SWEEP_EPOCH
      - RO
@@ -599,9 +677,14 @@ Where requests meet
      - An install is written in a replay's own bank slot. A lookup that read
        before it sees the old entry, one that read after it sees the new one.
    * - Sweep write against a lookup of the same bank and index
-     - A sweep write between the lookup's read and its commit (the two cycles
-       after the read) makes it a miss. A write in the commit cycle itself is
-       not compared.
+     - A lookup reads in cycle 1 after arrival and commits in cycle 4. A
+       sweep write before the read leaves the entry invalid, and one in the
+       read cycle cannot happen, because the sweep and the lookup never share
+       a bank slot. A0: a sweep write in cycle 2 or 3 makes the lookup a miss,
+       and one in cycle 4 is not compared, so the lookup hits. A1 (change 1):
+       a sweep write in any cycle from the read to the commit, the commit
+       cycle included, makes it a miss. A write after the commit does not
+       change the verdict.
    * - Sweep start against a lookup in flight
      - A lookup that read in an earlier epoch than its commit is a miss.
    * - Sweep and reset walk on one index
@@ -618,3 +701,17 @@ Where requests meet
      - ERROR, unless the access completed before the reset.
    * - Two denials in one cycle
      - Lane 0's denial is logged when the log is empty; the other is not.
+       A1: the denial that is not logged sets ``ERR_OVERFLOW``, and so do
+       both when the log is full.
+   * - Denial in the cycle in which a release reaches the log
+     - The log is emptied and the denial is not logged. A1: it sets
+       ``ERR_OVERFLOW``, because the flag is set from the log's state before
+       the release.
+   * - Release or overflow clear against a denial, at the ports
+     - The outcome is fixed outside a window of a few cycles around the
+       write and free inside it, as *Overflow flag* gives. A denial is never
+       both unlogged and unflagged.
+   * - Drop and clear of ``ERR_OVERFLOW`` in one cycle (A1)
+     - The drop wins and the flag stays set.
+   * - ``ERR_OVERFLOW`` against the resets (A1)
+     - A core reset clears it. ``hresetn`` alone does not.

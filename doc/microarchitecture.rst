@@ -152,11 +152,13 @@ Check lane (``u_lane``, one a bank)
 Lane *b* registers ``s1_*`` into S2 and ``rd_tag`` and ``rd_data`` at S2. It
 records the epoch at S2. The hazard bit is set when ``swp_wr_valid`` with
 ``swp_wr_idx`` equal to the request's index occurs while the request is in S2
-or S3 (not S4: that compare is the A1 change).
+or S3. In A1 (change 1) ``s4_swept`` makes the same compare against the
+request in S4, in the commit cycle itself.
 
 At S4 a device request hits when the tag word is valid, its tag equals
 ``handle[47:13]``, the data equals the capability, the hazard bit is clear and
-the epoch recorded at S2 equals ``epoch``. The commit kind is:
+the epoch recorded at S2 equals ``epoch``, and in A1 ``s4_swept`` is clear.
+The commit kind is:
 
 * device hit, ``dq_dep`` clear: HIT (goes on to S5),
 * device hit, ``dq_dep`` set: ENQ_READY, with ``result = RESULT_HIT`` and
@@ -254,7 +256,9 @@ Registers, error log and AHB-Lite slave
 ---------------------------------------
 
 ``u_errlog`` captures the first denial (lane 0 first) of an ``e_valid`` with
-the deny flag, and holds it until ``release_log``. ``u_regs`` holds the
+the deny flag, and holds it until ``release_log``. ``u_regs`` registers
+``err_release`` from the write to ``ERR_RELEASE``, so the release reaches the
+log one cycle after the write cycle. ``u_regs`` holds the
 registers of the interface specification in ``clk_core`` and serves the
 handshake. ``u_ahb`` is the AHB-Lite slave in ``hclk``.
 
@@ -270,3 +274,36 @@ of reset, synchronized in the core; while it is 0 the core holds ``hs_ack``
 low. After a core reset the core serves a request only once it has seen
 ``hs_req`` low. A slave waiting for an acknowledge while ``hs_core_ready`` is
 low lowers ``hs_req`` and answers ERROR.
+
+Revision A1
+-----------
+
+The late changes of revision A1 add the signals below, each in a unit of A0.
+Change 1 adds ``s4_swept`` to each check lane, the compare of the sweep write
+with the request in S4, and takes it out of ``s4_hit``. Change 2 adds
+``log_overflow`` to ``u_errlog``, one flip-flop on the ungated clock with a
+synchronous reset. It is set when a denial is lost (``denied & log_valid``,
+or both lanes deny in one cycle) and otherwise cleared by
+``clear_overflow``. ``u_regs`` drives ``err_overflow_clear`` from its
+``STATUS`` write decode (``write_status`` with write data bit 5) and reads
+``err_overflow`` as ``STATUS`` bit 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (A1)
+     - From
+     - To
+     - Meaning
+   * - ``s4_swept``
+     - ``u_lane`` (both)
+     - ``s4_hit``
+     - sweep write at the S4 request's index in the commit cycle
+   * - ``err_overflow``
+     - ``u_errlog.log_overflow``
+     - ``u_regs`` read multiplexer
+     - sticky overflow flag
+   * - ``err_overflow_clear``
+     - ``u_regs``
+     - ``u_errlog.clear_overflow``
+     - write of 1 to ``STATUS`` bit 5

@@ -154,6 +154,11 @@ cells smaller; no depth in the accepted range brings the placed count near
 49,000, so the planned size is corrected to the measured one and the design
 is neither padded nor cut.
 
+The specification's limits set ``cells`` to 98,000. That figure is a
+ceiling, twice the planned 49,000 placed cells, because synthesis settings
+alone move the count by half. It is not the planned size, and a count under
+it is not a miss against the plan.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,22 +314,45 @@ Power at the typical corner is estimated at 75 mW, of which the macros take
 21.2 mW (3.0 mW per 256x128, 1.8 mW per 256x64 and 1.1 mW per 256x32 macro).
 The static IR drop limit is 3% of the 0.7 V supply (21 mV) on each rail.
 
-Late changes
-------------
+Revision A1
+-----------
 
-Revision A1 changes only V1 to M7, using spare cells:
+Revision A1 is a metal-only respin of the routed A0 layout. It changes only
+V1 to M7, and its new logic is built from the spare cells, so the layers below
+V1 are the same in both GDS files. A0's RTL and scripts stay as they are, so
+that make still rebuilds A0. A1 holds two late changes:
 
-1. A lookup that hits an entry which the sweep invalidates in the lookup's
-   commit cycle is a miss. Revision A0 already makes a lookup a miss for a
-   sweep write in the two cycles before its commit; A1 adds the compare in
-   the commit cycle itself.
-2. A sticky overflow flag (``STATUS`` bit 5, write 1 to clear) is set when a
-   denial arrives while the error log is full, or when two denials arrive in
-   one cycle. Its flip-flop sits on an ungated leaf beside the error log.
+1. A lookup whose entry the sweep invalidates in the lookup's commit cycle is
+   a miss. A0 already makes a lookup a miss for a sweep write in the two
+   cycles before its commit, through the hazard bit. A1 adds the same index
+   compare in the commit cycle itself (``s4_swept`` in each check lane). This
+   change waits for the approval of the revocation order, so A1 must also be
+   buildable without it.
+2. A sticky overflow flag, ``STATUS`` bit 5, write 1 to clear, is set when
+   the error log drops a denial. The release counts as the read of the log,
+   as the interface specification explains. The flag is one flip-flop with a
+   synchronous core reset on an ungated leaf beside the error log
+   (``u_errlog.log_overflow``). Its clear comes from the existing ``STATUS``
+   write decode and its read from the existing ``STATUS`` read multiplexer.
 
-Each change is a script on the routed A0 database, with its RTL change as a
-patch in ``eco/``, proved equal to the patched RTL and signed off with the
-same limits.
+Each change is an RTL patch in ``eco/`` against the A0 tree, and the two
+patches touch different files, so either applies alone and both apply in any
+order. ``make a1-source`` copies ``rtl/``, ``tb/``, ``tests/`` and
+``design.json`` to ``build/a1/src``, applies the patches of every change in
+``A1_CHANGES`` (by default ``change1 change2``) and writes the A1 design
+description beside the copy. ``A1_CHANGES=change2`` builds A1 without
+change 1. ``make a1-synth`` synthesizes the patched RTL
+with the flow's own synthesis stage, and the sign-off proves the A1 layout
+equal to that netlist. A fresh synthesis does not repeat A0's netlist outside
+the changes: with the same settings it gives 57,380 cells and 18,180
+registers for A0, and 56,643 cells and 18,181 registers for A1.
+
+Each change reaches the layout through a script on the routed A0 database,
+which ties spare cells into the changed logic, joins the new flip-flop to an
+existing clock leaf and scan chain, and reroutes only the nets that it
+touches. The result is proved equal to the patched RTL and signed off with
+A0's limits under a configuration of its own (``signoff/dorsten_cbu_a1.toml``),
+which also compares the layout with A0's.
 
 RTL freeze and outline
 ----------------------

@@ -193,6 +193,50 @@ def tag_cache_index(handle):
     return (handle >> 10) & 0xFF
 
 
+# Revisions and their late changes
+
+CHANGE_COMMIT_COMPARE = "change1"
+CHANGE_OVERFLOW_FLAG = "change2"
+
+REVISIONS = {
+    "A0": frozenset(),
+    "A1": frozenset({CHANGE_COMMIT_COMPARE, CHANGE_OVERFLOW_FLAG}),
+}
+
+
+def revision_changes(revision, without=()):
+    """Late changes of a revision, less those left out (A1 can be built without change 1)."""
+    changes = REVISIONS[revision]
+    unknown = set(without) - changes
+    if unknown:
+        raise ValueError(f"{revision} has no change {sorted(unknown)}")
+    return changes - set(without)
+
+
+# Lookup against a sweep write of the same bank and index, in cycles after arrival
+
+READ_CYCLE = 1
+COMMIT_CYCLE = 4
+
+
+def lookup_hits(match, sweep_write_cycle, changes):
+    """True when a lookup whose entry matched at its read still hits at commit.
+
+    sweep_write_cycle is the cycle of a sweep write to the lookup's bank and
+    index, or None, and changes the late changes in force. A write before the
+    read leaves an invalid entry to read.
+    """
+    if not match:
+        return False
+    if sweep_write_cycle is None or sweep_write_cycle > COMMIT_CYCLE:
+        return True
+    if sweep_write_cycle == READ_CYCLE:
+        raise ValueError("the sweep and a lookup never use one bank in the same cycle")
+    if sweep_write_cycle < COMMIT_CYCLE:
+        return False
+    return CHANGE_COMMIT_COMPARE not in changes
+
+
 # Error log
 
 @dataclass
@@ -209,19 +253,54 @@ class Denial:
 @dataclass
 class ErrorLog:
     entry: Denial = None
+    overflow: bool = False
+    changes: frozenset = REVISIONS["A0"]
 
     @property
     def valid(self):
         return self.entry is not None
 
+    def cycle(self, denials=(), release=False, clear_overflow=False):
+        """Advance one core cycle and return the denials that the log dropped.
+
+        release is high in the cycle after the core performs the write to
+        ERR_RELEASE, clear_overflow in the cycle of a write of 1 to STATUS
+        bit 5. A full log drops every denial, also in the cycle of its release,
+        and an empty log takes lane 0's denial of a pair. A drop sets the
+        overflow flag and wins over a clear in the same cycle.
+        """
+        ordered = sorted(denials, key=lambda d: d.lane)
+        if self.entry is None:
+            lost = ordered[1:]
+            if ordered:
+                self.entry = ordered[0]
+        else:
+            lost = ordered
+            if release:
+                self.entry = None
+        if CHANGE_OVERFLOW_FLAG in self.changes:
+            if lost:
+                self.overflow = True
+            elif clear_overflow:
+                self.overflow = False
+        return lost
+
     def capture(self, denials):
         """Take the denials of one cycle; lane 0 wins a tie."""
-        if self.entry is not None or not denials:
-            return
-        self.entry = sorted(denials, key=lambda d: d.lane)[0]
+        return self.cycle(denials)
 
     def release(self):
         self.entry = None
+
+    def reset(self, domain):
+        """A core reset empties the log and clears the flag; an AHB-Lite reset keeps both."""
+        if domain == "core":
+            self.entry = None
+            self.overflow = False
+
+    def status_bits(self):
+        """STATUS bits 4 (ERR_VALID) and 5 (ERR_OVERFLOW, A1 only)."""
+        return int(self.valid) << 4 | int(self.overflow) << 5
 
     def registers(self):
         """Values of ERR_INFO, ERR_ADDR_LO/HI and ERR_HANDLE_LO/HI."""
@@ -236,6 +315,72 @@ class ErrorLog:
             "ERR_HANDLE_LO": d.handle & 0xFFFFFFFF,
             "ERR_HANDLE_HI": (d.handle >> 32) & 0xFFFF,
         }
+
+
+# Register writes against denials, seen at the ports (times in ps)
+
+CORE_PS = 909
+HCLK_PS = 2000
+HIT_LOG_CYCLE = 6
+
+
+def hit_log_cycle(arrival_cycle):
+    """Log cycle of a denied hit, from its arrival (handshake) cycle."""
+    return arrival_cycle + HIT_LOG_CYCLE
+
+
+def write_cycle_edges(grid_ps, address_ps=None, end_ps=None, core_ps=CORE_PS, hclk_ps=HCLK_PS):
+    """Core edges that can begin the cycle P in which the core performs a register write.
+
+    grid_ps is any core clock edge. address_ps is the hclk edge of the write's
+    address phase, which bounds P only when the previous core access ended two
+    or more hclk cycles earlier. end_ps is the hclk edge at which HREADYOUT is
+    high and the transfer ends. Each synchronizer may take one cycle more than
+    its two flops.
+    """
+    if address_ps is None and end_ps is None:
+        raise ValueError("a write needs its address phase or its end")
+    low = []
+    high = []
+    if address_ps is not None:
+        low.append(address_ps + 2 * hclk_ps + 2 * core_ps + 1)
+        high.append(address_ps + 2 * hclk_ps + 4 * core_ps)
+    if end_ps is not None:
+        low.append(end_ps - core_ps - 5 * hclk_ps)
+        high.append(end_ps - core_ps - 3 * hclk_ps - 1)
+    first = max(low)
+    last = min(high)
+    edge = grid_ps + -(-(first - grid_ps) // core_ps) * core_ps
+    edges = []
+    while edge <= last:
+        edges.append(edge)
+        edge += core_ps
+    return edges
+
+
+def release_outcomes(log_edge_ps, address_ps=None, end_ps=None, core_ps=CORE_PS, hclk_ps=HCLK_PS):
+    """Allowed outcomes of a denial whose log cycle begins at log_edge_ps,
+    against a release of a full log.
+
+    The release reaches the log in cycle P + 1, so a denial up to that cycle
+    finds the old entry and sets the flag, and a later one is logged.
+    """
+    outcomes = set()
+    for write_edge in write_cycle_edges(log_edge_ps, address_ps, end_ps, core_ps, hclk_ps):
+        outcomes.add("flagged" if log_edge_ps <= write_edge + core_ps else "logged")
+    return outcomes
+
+
+def clear_outcomes(log_edge_ps, address_ps=None, end_ps=None, core_ps=CORE_PS, hclk_ps=HCLK_PS):
+    """Allowed flag values after a clear of the overflow flag, for a dropped
+    denial whose log cycle begins at log_edge_ps.
+
+    A drop in the clear's own cycle P or later leaves the flag set.
+    """
+    outcomes = set()
+    for write_edge in write_cycle_edges(log_edge_ps, address_ps, end_ps, core_ps, hclk_ps):
+        outcomes.add("set" if log_edge_ps >= write_edge else "cleared")
+    return outcomes
 
 
 # Channel order rules
