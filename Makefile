@@ -12,6 +12,7 @@ all: ci
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 
