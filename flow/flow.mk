@@ -52,7 +52,8 @@ SCAN_SETTING = $(shell $(PYTHON) -c "import tomllib; value = tomllib.load(open('
 SCAN_CHAINS := $(call SCAN_SETTING,chains)
 SCAN_CHAIN_CLOCKS := $(call SCAN_SETTING,chain_clocks)
 # layers
-MIN_ROUTING_LAYER := M1
+# No signal wire on M1, so that a metal-only change never cuts or adds M1 wire
+MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLK_ROUTING_LAYER := M4
 # cells that write_verilog leaves out of the placed netlist

@@ -286,6 +286,10 @@ def main():
     layer_faults = []
     if flow_top != top or layers[-1] != top:
         layer_faults.append(f"flow routes to {flow_top}, settings to {layers[-1]}, specification {top}")
+    flow_bottom = re.search(r"^MIN_ROUTING_LAYER\s*:?=\s*(\S+)", flow_text, re.M)
+    flow_bottom = flow_bottom.group(1) if flow_bottom else None
+    if flow_bottom != layers[0]:
+        layer_faults.append(f"flow routes from {flow_bottom}, settings from {layers[0]}")
     if high_pins:
         layer_faults.append(f"{len(high_pins)} signal pins above {top}")
     if supply and supply != {settings["routing"]["supply_pin_layer"]}:
