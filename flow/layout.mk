@@ -16,11 +16,13 @@ $(FLOW_BUILD)/kit/%_fast.lib: $(FLOW_LIB_DIR)/%.lib
 
 # Settings by stage
 # spare cells: share of the cell area at placement, which keeps 3% of the final one after
-# the tree and repair have added their cells; group pitch along the strip (um); cells of one group
+# the tree and repair have added their cells; group pitch along the strip (um); cells of one
+# group, each with every timing arc at SS, TT and FF (the fast view of the RVT XNOR2 has arcs
+# that its slow one lacks, so the LVT XNOR2 stands in)
 SPARE_SHARE := 0.04
 SPARE_PITCH := 32
 SPARE_CELLS := SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R \
-  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 SPARE_TIE := TIELOx1_ASAP7_75t_R
 # clock tree in LVT buffers; skew and slew in ps at the slow corner
 CLOCK_TREE_CELLS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
