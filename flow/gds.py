@@ -63,5 +63,8 @@ empty = [cell.name for cell in layout.each_cell()
 if empty:
     print(f"gds: cells without shapes: {' '.join(sorted(empty)[:20])}")
     sys.exit(1)
-layout.write(out_file)
+# Write without the time of day, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: wrote {out_file}, {layout.cells()} cells, dbu {layout.dbu}")
