@@ -4,6 +4,45 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
+# Move each clock gate to the centre of its registers. The placer leaves a gate beside the
+# logic of its enable, up to 150 um from the registers that it clocks, and the branch behind
+# it then starts late and far away.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {!$sinks} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {round($sum_x / $sinks - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($sum_y / $sinks - ([$box yMax] - [$box yMin]) / 2.0)}]
+  if {hypot($x - [$box xMin], $y - [$box yMin]) > 5.0 * $unit} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+detailed_placement
+puts "clock: $moved clock gates moved to the centre of their registers"
+
 # Estimate clock wires on M5, whose resistance the upper tree sees, not the platform's mean
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

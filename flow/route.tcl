@@ -3,7 +3,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 estimate_parasitics -placement
 
-# Global route on M1 to M7, with room kept on each layer for the detailed router
+# Clock nets on the upper layers, as the tree was built for them
+keep_clock_layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Global route on M2 to M7, with room kept on each layer for the detailed router
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $::env(RESULTS_DIR)/route_congestion.rpt -verbose
 

@@ -2,7 +2,7 @@
 #
 # The hook file that the make include names may define hook_options, which gives a
 # command's further options in that tool, and hook_extract, hook_check_routes,
-# hook_even_clock_trees and hook_repair_routed, which stand in for a whole step.
+# hook_even_clock_trees, hook_repair_routed and hook_clock_layers, which stand in for a whole step.
 # Without them the steps run as OpenROAD has them.
 
 # Further options of a command in the layout tool at hand
@@ -52,5 +52,21 @@ proc repair_routed {setup_margin hold_margin rules} {
     global_route -end_incremental
     detailed_route
     extract_wires $rules
+  }
+}
+
+# Hold every clock net to a range of layers, pin access aside, beyond set_routing_layers
+proc keep_clock_layers {layers} {
+  if {[llength [info procs ::hook_clock_layers]]} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend names [$net getName]
+      }
+    }
+    ::hook_clock_layers $layers $names
+    puts "keep_clock_layers: [llength $names] clock nets held to $layers"
+  } else {
+    puts "keep_clock_layers: the clock nets keep to set_routing_layers -clock alone"
   }
 }

@@ -22,3 +22,8 @@ route_port_slvt_scan (g4),final (slack and electrical),25.6,0.0,2.6,0,not judged
 route_port_slvt_scan (g6),final (slack and electrical),33.2,0.0,-0.9,0,not judged,
 route_port_slvt_scan (g8),final (slack and electrical),24.1,0.0,13.3,0,not judged,
 signoff_fourth,final (whole sign-off from a clean checkout; SIGNOFF PASS),24.1,0.0,13.3,0,0,13245
+cts_gate_placement (base),final,6.8,0.0,8.4,0,0,
+cts_gate_placement (t1),final,7.7,0.0,9.4,0,0,
+cts_gate_placement (t2),final,22.0,0.0,6.2,0,0,
+cts_gate_placement (t3),final,20.1,0.0,8.2,0,0,
+cts_gate_placement (t4),final,23.9,0.0,8.1,0,0,
