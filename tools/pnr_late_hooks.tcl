@@ -54,3 +54,9 @@ proc hook_extract {rules} {
 proc hook_check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Clock nets on the layers by which the tree builder priced them: the router otherwise
+# takes short leaf nets onto M2 and M3 despite set_routing_layers -clock
+proc hook_clock_layers {layers names} {
+  set_net_routing -layers $layers [get_nets $names]
+}
