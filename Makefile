@@ -15,6 +15,7 @@ include flow/flow.mk
 include eco/eco.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/xor.mk
 
 # reference model tests
 test-model:
