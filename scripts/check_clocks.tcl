@@ -16,9 +16,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extracted wires
+# Extracted wires. The extraction alone annotates only the database, so the parasitics go
+# to the timer through a SPEF file; without it the arrivals hold no wire delay at all.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file [file join [file dirname $::env(CHECK_DEF)] clocks_[pid].spef]
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+puts "parasitics: extracted wires read back"
 
 # Nominal arrivals: the derates belong to the timing checks, not to the tree
 unset_timing_derate
