@@ -380,6 +380,9 @@ of both clocks, and gets an ERROR response while the core is in reset or in
 its reset walk, and for up to four ``hclk`` cycles after ``STATUS.READY``
 rises, while the slave learns of it through a synchronizer. Unlisted offsets
 read 0 and ignore writes. A core access takes 5 to 9 ``hclk`` wait states.
+When the slave has been idle for at least 8 ``hclk`` cycles, a core read takes
+exactly 5 wait states and a core write 6, because the write data is
+registered before the request is raised.
 
 .. list-table::
    :header-rows: 1
