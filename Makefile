@@ -16,6 +16,7 @@ include eco/eco.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/xor.mk
+include tb/checks.mk
 
 # reference model tests
 test-model:
@@ -43,7 +44,7 @@ readme-picture: picture
 	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
-ci: test-model signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early
 
 clean:
 	rm -rf $(BUILD)/*
