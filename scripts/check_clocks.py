@@ -63,6 +63,7 @@ def run_corner(args, corner, mode, slew_limit, folder):
 
     clocks = {}
     unclocked = {}
+    unclocked_names = {}
     counts = {}
     tree = []
     for line in lines:
@@ -75,6 +76,7 @@ def run_corner(args, corner, mode, slew_limit, folder):
             arrival = float(words[4])
             if math.isinf(arrival):
                 unclocked[words[1]] = unclocked.get(words[1], 0) + 1
+                unclocked_names.setdefault(words[1], []).append(words[2])
                 continue
             clocks.setdefault(words[1], []).append((words[2], words[3], arrival, float(words[5])))
         elif words[0] == "clock" and len(words) == 4 and words[2] == "pins":
@@ -90,7 +92,7 @@ def run_corner(args, corner, mode, slew_limit, folder):
             fail(f"{log}: clock {name} reaches none of its pins")
     if not counts:
         fail(f"{log}: no clocks")
-    return clocks, unclocked, tree
+    return clocks, unclocked, unclocked_names, tree
 
 
 def main():
@@ -125,7 +127,7 @@ def main():
     faults = 0
     for corner in CORNERS:
         for mode in MODES:
-            clocks, unclocked, tree = run_corner(args, corner, mode, slew_limit, folder)
+            clocks, unclocked, unclocked_names, tree = run_corner(args, corner, mode, slew_limit, folder)
             for name in sorted(clocks):
                 pins = clocks[name]
                 early = min(pins, key=lambda pin: pin[2])
@@ -142,10 +144,10 @@ def main():
                         misses.append(f"insertion over {args.insertion:.0f}")
                     verdict = "  FAULT: " + ", ".join(misses) if misses else "  pass"
                     faults += len(misses)
-                # The timer passes no edge through a clock gate whose test enable is held at 1,
-                # so in shift the pins behind the gates carry no arrival; sign-off times them
                 if unclocked.get(name):
-                    print(f"{corner} {mode} {name}: {unclocked[name]} pins without an arrival, behind gates held open")
+                    print(f"{corner} {mode} {name}: FAULT: {unclocked[name]} of {len(pins) + unclocked[name]} "
+                          f"pins without a rising arrival, for example {', '.join(unclocked_names[name][:3])}")
+                    faults += 1
                 print(f"{corner} {mode} {name}: {len(pins)} pins, insertion {insertion:.1f} ps at {late[0]}, "
                       f"earliest {early[2]:.1f} ps at {early[0]}, skew {skew:.1f} ps, "
                       f"clock-pin slew up to {slowest[3]:.1f} ps{verdict}")

@@ -16,6 +16,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Free the clock gates' test enable in shift. The kit's ICG has its rising CLK to GCLK arc
+# only in a timing group without a condition, which the timer drops as a default arc once
+# the condition of a falling arc (ENA or SE) is constant 1, so no rising edge would reach
+# the registers behind a gate held open. scan_en drives no other pin of the clock network.
+if {$::env(CHECK_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Extracted wires. The extraction alone annotates only the database, so the parasitics go
 # to the timer through a SPEF file; without it the arrivals hold no wire delay at all.
 define_process_corner -ext_model_index 0 X
