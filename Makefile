@@ -17,6 +17,7 @@ include eco/eco.mk
 include scripts/checks.mk
 include scripts/xor.mk
 include tb/checks.mk
+include scripts/reports.mk
 
 # reference model tests
 test-model:
