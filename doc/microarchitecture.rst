@@ -152,12 +152,15 @@ Check lane (``u_lane``, one a bank)
 Lane *b* registers ``s1_*`` into S2 and ``rd_tag`` and ``rd_data`` at S2. It
 records the epoch at S2. The hazard bit is set when ``swp_wr_valid`` with
 ``swp_wr_idx`` equal to the request's index occurs while the request is in S2
-or S3. In A1 (change 1) ``s4_swept`` makes the same compare against the
-request in S4, in the commit cycle itself.
+or S3. In A1 (change 1) the bit also takes the sweep write of the commit
+cycle. That write is compared one cycle ahead, in S3, as ``s3_swept_next``:
+the next cycle's sweep slot (``s0_sweep_slot``, the arbiter's pick) with the
+sweep's next write state (``swp_next_wr_pending`` and ``swp_next_wr_idx``, by
+the same priority as its registers) against the request's index.
 
 At S4 a device request hits when the tag word is valid, its tag equals
 ``handle[47:13]``, the data equals the capability, the hazard bit is clear and
-the epoch recorded at S2 equals ``epoch``, and in A1 ``s4_swept`` is clear.
+the epoch recorded at S2 equals ``epoch``.
 The commit kind is:
 
 * device hit, ``dq_dep`` clear: HIT (goes on to S5),
@@ -279,8 +282,11 @@ Revision A1
 -----------
 
 The late changes of revision A1 add the signals below, each in a unit of A0.
-Change 1 adds ``s4_swept`` to each check lane, the compare of the sweep write
-with the request in S4, and takes it out of ``s4_hit``. Change 2 adds
+Change 1 adds ``s3_swept_next`` to each check lane, the compare of the next
+cycle's sweep write with the request in S3, and registers it into the hazard
+bit, so that ``s4_hit`` itself is unchanged and the commit cycle gains no
+gate. The sweep gives its next write state and the ingress the next sweep
+slot. Change 2 adds
 ``log_overflow`` to ``u_errlog``, one flip-flop on the ungated clock with a
 synchronous reset. It is set when a denial is lost (``denied & log_valid``,
 or both lanes deny in one cycle) and otherwise cleared by
@@ -295,10 +301,19 @@ or both lanes deny in one cycle) and otherwise cleared by
      - From
      - To
      - Meaning
-   * - ``s4_swept``
+   * - ``s0_sweep_slot``
+     - ``u_ingress`` (the arbiter's sweep pick)
      - ``u_lane`` (both)
-     - ``s4_hit``
-     - sweep write at the S4 request's index in the commit cycle
+     - the sweep holds the bank's slot in the next cycle
+   * - ``swp_next_wr_pending``, ``swp_next_wr_idx``
+     - ``u_sweep``
+     - ``u_lane`` (both)
+     - write pending and write index of the next cycle
+   * - ``s3_swept_next``
+     - ``u_lane`` (both)
+     - ``s4_hazard``
+     - sweep write at the S3 request's index in the next cycle, its commit
+       cycle
    * - ``err_overflow``
      - ``u_errlog.log_overflow``
      - ``u_regs`` read multiplexer

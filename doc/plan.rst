@@ -324,8 +324,12 @@ that make still rebuilds A0. A1 holds two late changes:
 
 1. A lookup whose entry the sweep invalidates in the lookup's commit cycle is
    a miss. A0 already makes a lookup a miss for a sweep write in the two
-   cycles before its commit, through the hazard bit. A1 adds the same index
-   compare in the commit cycle itself (``s4_swept`` in each check lane). This
+   cycles before its commit, through the hazard bit. A1 adds the sweep write
+   of the commit cycle to the hazard bit, compared one cycle ahead from the
+   sweep's next write state (``s3_swept_next`` in each check lane), so that
+   the hit of the commit cycle gains no gate. A compare in the commit cycle
+   itself, in series with the hit, missed setup at SS by 428 ps in the
+   layout trial (``runs/a1_eco_trial.rst``). This
    change waits for the approval of the revocation order, so A1 must also be
    buildable without it.
 2. A sticky overflow flag, ``STATUS`` bit 5, write 1 to clear, is set when
