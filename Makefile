@@ -13,6 +13,7 @@ all: ci
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include flow/a1.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/xor.mk

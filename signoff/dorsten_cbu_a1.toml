@@ -2,9 +2,23 @@ include = "signoff/dorsten_cbu.limits.toml"
 design = "$a1/design.json"
 patience = 3
 
-# The A1 build folder, written by make a1-source; -D a1=FOLDER judges another change set
+# The A1 build folder, written by make a1-source, a1-synth and a1; -D a1=FOLDER judges another change set
 [vars]
 a1 = "build/a1"
+a0 = "build/dorsten_cbu"
+
+# The layout after the changes, judged against the resynthesized A1 RTL
+[files]
+synth = "$a1/synth.v"
+def = "$a1/final.def"
+gds = "$a1/final.gds"
+
+# A metal-only change of the routed A0 layout: the cells, their places, the clock tree, the
+# pins and the outline stay, and so does every shape below V1 and above M7
+[frozen]
+start = "$a0/final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
 
 # Modes
 [[mode]]
