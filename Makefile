@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci test-model signoff-ci signoff-early signoff readme-picture clean
+.PHONY: all ci test-model signoff-ci signoff-early signoff signoff-a0 signoff-a1 readme-picture clean
 
 all: ci
 
@@ -32,14 +32,33 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/dorsten_cbu.toml --early $(PLACED_DEF)
 
-# the whole sign-off: the layout to GDS, the command, then the project's own checks;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs are held to
+# The whole sign-off of both revisions: each layout to GDS, the sign-off command and the
+# project's own checks, then the GDS XOR of the two. Every part runs, and the target fails
+# at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff:
+	@status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-a1 || status=1; \
+	$(MAKE) gds-xor || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
+	exit $$status
+
+# revision A0
+signoff-a0: final
 	signoff run signoff/dorsten_cbu.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) reset-xcheck
+	$(MAKE) lane-checks
 	$(MAKE) layout-checks
+
+# revision A1, judged against its resynthesized RTL and compared with A0's layout
+signoff-a1: a1 a1-synth
+	signoff run signoff/dorsten_cbu_a1.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) a1-equivalence A1_NETLIST=$(A1_FLOW_BUILD)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(A1_FLOW_BUILD)/final.v SIM_CHECKS_BUILD=$(BUILD)/simchecks_a1
+	$(MAKE) lane-checks LANE_TREE=$(A1_BUILD)/src LANE_BUILD=$(BUILD)/lane_checks_a1
+	$(MAKE) check-slvt check-spares check-clocks FINAL_DEF=$(A1_FLOW_BUILD)/final.def
 
 # the README's layout picture, from the final layout's picture
 readme-picture: picture
