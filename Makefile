@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include flow/a1.mk
+include flow/views.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/xor.mk

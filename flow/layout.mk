@@ -169,28 +169,3 @@ check-utilization: $(FLOW_BUILD)/floorplan.odb
 	  --settings $(FLOW_SETTINGS) --tolerance 0.02 --ratio 4.0 5.5
 
 layout-checks: check-utilization check-slvt check-spares check-clocks
-
-# Hand-off views: abstract, a timing model a corner, each written in a session with
-# that corner alone, netlist, parasitics and constraints
-include tools/views.mk
-VIEW_DIR := $(FLOW_BUILD)/views
-VIEW_CORNERS := SS TT FF
-VIEW_THREADS := 4
-corner_libs = $(call cell_libs,$(FLOW_LATE_VTS),$(1)) $(FLOW_MACRO_LIBS)
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib) $(FLOW_BUILD)/final.v
-	cp $(FLOW_BUILD)/final.v $(VIEW_DIR)/$(FLOW_DESIGN).v
-	@ls $(VIEW_DIR)
-
-$(VIEW_DIR)/no_driver.sdc: $(FLOW_SDC)
-	@mkdir -p $(VIEW_DIR)
-	grep -v "^ *set_driving_cell" $< > $@
-
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_DIR)/no_driver.sdc $(FLOW_SCRIPTS)/views.tcl \
-  $(FLOW_SCRIPTS)/steps.tcl tools/views.mk $(PNR_LATE_HOOKS)
-	$(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_LATE_HOOKS) NUM_CORES=$(VIEW_THREADS) STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb VIEW_CORNER=$* \
-	  VIEW_LIBS="$(call corner_libs,$*)" VIEW_SDC=$(CURDIR)/$(VIEW_DIR)/no_driver.sdc VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
-	  $(PNR_VIEW_RUN) $(FLOW_SCRIPTS)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
-	@grep "^views:" $(VIEW_DIR)/views_$*.log
