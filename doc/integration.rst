@@ -84,7 +84,8 @@ Power
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. Connect them
 to the SoC's grid over the whole length of the block; the static IR-drop
 budget of the block is 3% of the supply, so the SoC grid's own drop must be
-budgeted separately. Signals use M1 to M7 only, and M8 and M9 carry power.
+budgeted separately. Signals use M2 to M7 only (M1 carries the cells' own
+wiring and the rails), and M8 and M9 carry power.
 
 Pins
 ----
@@ -100,3 +101,32 @@ Pins
      - memory side 0 to 3, fill master, completions, tag notices
    * - West
      - AHB-Lite slave and interrupt, clocks, resets, scan
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only respin of A0. Its ports, pins, outline, supply
+straps, clocks, resets and scan ports are those of A0, and every layer below
+V1 and above M7 is the same, so A1 drops into the same place in the SoC. The
+hand-off views of each revision are built with ``make views`` and ``make
+a1-views``. A1 differs in two ways:
+
+* A lookup whose capability-cache entry the sweep invalidates in the
+  lookup's commit cycle is a miss, and is validated in memory like any other
+  miss. In A0 such a lookup still hits. A driver that clears the memory tags
+  of the revoked capabilities before it starts the sweep, as described above,
+  sees no difference apart from the latency of that one request. This change
+  can be left out of A1 (``A1_CHANGES=change2``) until the revocation order
+  is approved.
+* ``STATUS`` bit 5 (``ERR_OVERFLOW``) is set when the error log drops a
+  denial, because the log still holds an earlier one or because both lanes
+  denied in one cycle. It stays set until software writes 1 to it or the core
+  is reset. A driver reads ``ERR_INFO`` and the log's other words, writes 1 to
+  ``ERR_RELEASE``, then reads ``STATUS``: if bit 5 is set, at least one denial
+  was lost since the flag was last cleared, and the driver writes 1 to bit 5.
+  The flag raises no interrupt. In A0 bit 5 reads 0.
+
+The scan chain that passes the error log is one flip-flop longer in A1, and
+the flag's flip-flop inverts the data on that chain. The test program must
+use A1's own scan description.
+
