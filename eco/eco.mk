@@ -44,6 +44,8 @@ a1-synth: $(A1_DESIGN)
 # A netlist against the A1 RTL, in the same job as the placed netlist against A0
 A1_EQUIV_DIR = $(realpath $(A1_BUILD))/equivalence
 a1-equivalence: private FLOW_RTL = $(A1_RTL)
+# a routed netlist holds the SLVT cells of the late stages
+a1-equivalence: private FLOW_LIBS = $(FLOW_LATE_LIBS)
 a1-equivalence: a1-synth
 	@echo "equivalence: $(A1_NETLIST) against the A1 RTL ($(A1_CHANGES))"
 	@test -n "$(realpath $(A1_BUILD))" || { echo "equivalence: no A1 build folder"; exit 1; }

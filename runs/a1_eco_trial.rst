@@ -19,6 +19,11 @@ chain 8 now 1,207 flops long and inverting.
 Change 2 closes. Change 1 misses setup at SS by up to 428 ps, and cannot close
 in this form, as shown below.
 
+The sections up to "What was not checked" record that first form of change 1.
+Change 1 was then written in the RTL as a compare one cycle ahead, and the
+section "Change 1 one cycle ahead, on the frozen A0" at the end records its
+layout stage, built on the frozen A0 database.
+
 Results
 -------
 
@@ -197,3 +202,229 @@ What was not checked
   frozen A0 database.
 * Timing used the layout tool's extraction. Sign-off's own slack check was not
   run.
+
+Change 1 one cycle ahead, on the frozen A0
+==========================================
+
+The RTL patch of change 1 now ORs ``s3_swept_next`` into each lane's
+``s4_hazard``: the next sweep slot (``pick_sweep``) and the sweep's next write
+state, compared with ``s3_req.handle[12:5]``. By the priority of the sweep's
+registers the next write is pending when the sweep is not in reset or starting
+(``rst | accept``) and either it decides to revoke an entry of this bank
+(``revoke & decoded_bank == b``), with the checked index, or a write waits that
+this cycle does not execute (``write_pending & ~s1_sweep_slot``), with
+``next_idx``. ``flow/eco_change1.tcl`` builds exactly that, with every input
+taken from a net found by its logic function.
+
+A1 was built with ``make a1 THREADS=4`` on the frozen A0 database
+(``build/dorsten_cbu/final.odb``, not rebuilt: make was given ``-o`` for A0's
+final views and fast Liberty files), change 2 first and change 1 on its result.
+Timing comes from ``make a1-timing``, one session a corner and mode.
+
+Logic and spares
+----------------
+
+Each lane takes eight XNOR2, four NAND2, two NOR2 and one AND (an AO22 whose
+second pair stays on the tie net) beside ``check_idx`` and the lane's
+``s3_req`` for the checked-index compare. The compare of ``next_idx`` already
+stands in A0 (the input of ``s3_swept``), and the stage reuses it: lane 0 takes
+its complement through a spare inverter, lane 1 its true value through a spare
+buffer beside the driver. The rest sits beside the hazard register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Function
+   * - AO22 as AND
+     - slot next = ``pick_sweep & ~(rst | accept)``
+   * - NOR2
+     - write waits = ``write_pending & ~s1_sweep_slot``
+   * - AO22 as AND
+     - slot next and write waits
+   * - AO22 as AND, NAND2
+     - revoke in this bank, and its complement
+   * - AO22
+     - old hazard input OR (slot next AND checked index equal)
+   * - AO22
+     - old hazard input OR (slot next, write waits AND next index equal)
+   * - AO22
+     - the two above, chosen by revoke in this bank, into ``s4_hazard/D``
+
+The decision and both compares pass two of the new gates, the rest three. The
+old hazard input (``s3_hazard | s3_swept``) passes two, and the hit path
+itself gains nothing.
+
+Change 1 uses 58 spares: 16 XNOR2x1, 10 NAND2x1, 6 NOR2x1, 14 AO22x1, 6 BUFx2
+and 6 INVx2. The 58 new nets have 1,321 um of wire, the 46 A0 nets that gained
+a pin 1,283 um. It routed in one attempt with no violation, and the final
+database's route check is empty.
+
+The decision is found by its value over the random draws. With every register
+bit random, ``base_q`` (64 bits) almost never lies below the 49-bit range top,
+so the decision was 0 in every draw and the stage tapped a net that is seldom
+1 (``_041145_``, one term of the range compare). The sign-off's equivalence
+check caught it. The stage now clears the high bits of ``base_q`` and ``top_q``
+in half of the draws, and takes the decision from ``_049046_``, the net that
+also feeds the sweep's own ``write_pending`` logic.
+
+How the mapping was found
+-------------------------
+
+The first mapping built the selection in a chain at the sweep's spare group and
+drove the far lane through single-strength spares. Lane 1's hazard register
+sits at x = 205 um and the sweep's registers at x = 310 to 330 um, so a NOR2x1
+and an AO22x1 each drove about 22 fF (slew 334 and 356 ps), and the late
+``rst | accept`` net (820 ps after the clock edge at the tap) passed six gates.
+The gates were then moved beside the hazard register and turned round, so
+that the late inputs enter last. A second buffer halfway along lane 1's 130 um
+compare wire made that path slower. These figures were taken with the wrong
+decision net, so they show the other inputs only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Worst setup into ``s4_hazard``, SS (ps)
+   * - Selection chain at the sweep
+     - -349.7 (lane 1)
+   * - Gates beside the hazard register, start signal first
+     - -62.3 (lane 0)
+   * - As above, a second buffer halfway on the compare
+     - -24.2 (lane 1)
+   * - Late inputs last (committed)
+     - -2.1 (lane 1)
+
+Results
+-------
+
+Worst slack of the whole design (ps), A0 start and A1 with the right decision
+net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0 start
+     - After change 2
+     - A1 (both)
+   * - Setup, func, SS
+     - +36.1
+     - -7.2
+     - -83.8 (TNS -92.3)
+   * - Setup, shift, SS
+     - +682.2
+     - +682.1
+     - +682.1
+   * - Setup, func, FF
+     - +219.9
+     - +219.8
+     - +220.3
+   * - Hold, func and shift, FF
+     - +8.9
+     - +8.9
+     - +8.9
+   * - Hold, func and shift, SS
+     - +33.8
+     - +34.4
+     - +34.4
+
+Worst slack through the changed logic in A1 (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, SS, func
+     - Hold, FF, func
+   * - Lane 0 hazard input, from the range compare
+     - -83.8
+     - +73.7
+   * - Lane 0 hazard input, other inputs
+     - +33.5 (from ``u_regs.sweep_start``)
+     -
+   * - Lane 1 hazard input, from the range compare
+     - +32.3
+     - +110.8
+   * - Lane 1 hazard input, other inputs
+     - +13.7 (from ``s3_req``)
+     -
+   * - Flag set, clear and hold (change 2)
+     - -7.2 (from ``u_regs.command_write``)
+     - +63.5
+   * - Flag read into ``hs_rdata[5]``
+     - +87.3
+     - +116.5
+   * - Scan link out of the flag
+     -
+     - +34.4
+
+The decision settles 978 ps after the launch edge (575 ps after the clock
+arrives), and lane 0's register lies 100 um from it::
+
+  978.1  _088114_/Y (AO21x1, the decision)
+ 1098.6  spare_row0_6_INVx2_7/Y (29.8 fF, slew 241 ps)
+ 1202.4  spare_row1_9_AO22x1_20/Y
+ 1276.0  spare_row1_9_AO22x1_47/Y
+ 1278.5  g_lane[0].u_lane.s4_hazard$_DFF_P_/D
+  -83.8  slack (VIOLATED)
+
+Lane 0 can gain about 100 ps by letting the decision pass the last gate alone,
+as ``revoke`` in both polarities with the bank folded into the two sides.
+Lane 1 needs the form it has now, because there the compares cross the
+100 um. Change 2 closed at +9.6 ps in the first trial and misses by 7.2 ps
+here, through the STATUS write decode into the flag. Both are open.
+
+The sign-off command's own slack check passed on the layout with the wrong
+decision net (``PASS slack 39 of 39 items``, setup +22.9 ps, hold +6.1 ps). It
+was not run again on the final layout.
+
+Equivalence
+-----------
+
+``make a1-equivalence A1_NETLIST=build/a1/final.v`` now reads the late
+stages' Liberty files, SLVT included, and ends ``Verdict: NOT-EQUIVALENT
+(exit 1)``::
+
+  the designs differ at ahb_hrdata[5] in frame 2582
+  registers without partner (none found): golden _16817_[0], candidate spare_errlog_SDFHx1_0
+
+A1 without change 1 (``A1_CHANGES=change2``, built in its own folder) fails in
+the same way in frame 2690, so the fault lies in change 2. The sign-off
+command's equivalence check compares each register's next state with the A1
+synthesis. On the layout with the wrong decision net it named both hazard
+registers and ``hs_rdata[5]``, and on the final layout only the last::
+
+  FAIL  equiv        5 of 6 items passed, 118 s
+          fail registers: 1 of 18181 registers' next states differ from the
+          synthesised netlist: u_regs.hs_rdata[5]
+
+Change 1 is thus proved register by register against the A1 synthesis, but no
+run has proved the whole of A1 equal to its RTL. The change 2 fault is in its
+read path: the net it takes as the STATUS read select (``_029665_``) decodes
+only address bits 2, 3 and 6 to 9, not bits 4, 5, 10 and 11, so the flag also
+reads at other offsets. That net matched the full decode in all 256 draws by
+chance.
+
+Sign-off checks on the frozen start
+-----------------------------------
+
+The ``frozen`` check now reads A0's DEF as its start and fails on M1::
+
+  FAIL  frozen       11 of 12 items passed, 217 s
+          fail layer/M1: 119 changes: _016348_ (VIA12 new at 233.901 67.959),
+          _017948_ (VIA12 new at 298.215 69.273), ...
+
+Every listed change is a new V1 via on a spare cell's pin. The kit's cell
+pins lie on M1, so no spare can be reached without one. The via's M1 enclosure
+falls inside the pin shape. For that reason the GDS XOR finds no differing M1
+area, but the check counts the via as an M1 change, since
+``signoff/dorsten_cbu_a1.toml`` lists M1 among the layers that must not
+change. Whether V1 vias on pins are part of a metal-only change must be
+settled in that configuration.
+
+The GDS XOR of A0 and the final A1 (``make gds-xor``) passed, with no
+differing shape below V1 or above M7. The scan shift on the final A1 netlist
+passed on all 16 chains (18,177 flops, chain 8 of 1,207 flops and inverting).
+The ``frozen`` and ``slack`` checks were run on the layout with the wrong
+decision net only.

@@ -14,11 +14,13 @@ def = "$a1/final.def"
 gds = "$a1/final.gds"
 
 # A metal-only change of the routed A0 layout: the cells, their places, the clock tree, the
-# pins and the outline stay, and so does every shape below V1 and above M7
+# pins and the outline stay, and so does every wire above M7. M1 is not listed, because each
+# V1 via onto a spare cell's M1 pin brings its own M1 enclosure inside that pin; the GDS XOR
+# of the two revisions holds every layer below V1, M1 included, to no difference.
 [frozen]
 start = "$a0/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # Modes
 [[mode]]
