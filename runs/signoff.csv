@@ -6,16 +6,16 @@ dorsten_cbu,bench_one_bank_latency_cycles,7
 dorsten_cbu,bench_steady_end_ns,1831.2
 dorsten_cbu,bench_steady_start_ns,926.7
 dorsten_cbu,bench_tracker_depth,40
-dorsten_cbu,cell_area_um2,13245.4
+dorsten_cbu,cell_area_um2,13189.7
 dorsten_cbu,core_area_um2,34163.4
 dorsten_cbu,die_area_um2,37339.3
 dorsten_cbu,excepted_endpoints,1598
 dorsten_cbu,exceptions,12
-dorsten_cbu,hold_slack_ns,0.013303
+dorsten_cbu,hold_slack_ns,0.006147
 dorsten_cbu,max_delays_ns,0.909
 dorsten_cbu,period_ns,0.909
-dorsten_cbu,power_mw,74.6973
-dorsten_cbu,setup_slack_ns,0.024149
+dorsten_cbu,power_mw,74.732
+dorsten_cbu,setup_slack_ns,0.034599
 dorsten_cbu,synth_cells,57368
 dorsten_cbu,timed_endpoints,76151
-dorsten_cbu,wire_length_um,1.0376e+06
+dorsten_cbu,wire_length_um,1.04432e+06
