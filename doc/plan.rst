@@ -317,6 +317,11 @@ The static IR drop limit is 3% of the 0.7 V supply (21 mV) on each rail.
 Revision A1
 -----------
 
+Revision A0 is frozen at commit ``2824e91``, the last change of its layout
+scripts, and was signed off from a clean checkout of ``b5919be``, whose
+layout scripts are the same. That build's final database and GDS, which make
+rebuilds byte for byte at the pinned thread counts, are the respin's start.
+
 Revision A1 is a metal-only respin of the routed A0 layout. It changes only
 V1 to M7, and its new logic is built from the spare cells, so the layers below
 V1 are the same in both GDS files. A0's RTL and scripts stay as they are, so
