@@ -171,6 +171,22 @@ proc plan_change1 {} {
     bias_registers $pattern
   }
 
+  # Let the bounds overlap and the entry be live in half of the draws, so that the decision
+  # is often 1 and a net of one of its terms is told apart from it
+  bias_registers [list [register "u_sweep.range_top\[48\]"] 1 [register "u_sweep.range_base\[47\]"] 0 \
+    [register u_sweep.decoded_live] 1]
+
+  # Set the checked indices to all ones in some draws and clear one bit at a time in
+  # others. A net of an incrementer differs from an index bit only when the bits below
+  # are all ones, which random draws seldom give.
+  foreach lane {0 1} {
+    set pattern {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend pattern [register "u_sweep.check_idx\[$lane\]\[$bit\]"] 1
+    }
+    bias_decode $pattern
+  }
+
   # Find the sweep's decision and the core reset and start
   set revoke [revoke_value]
   puts [format "eco: the sweep revokes in %d of %d draws" [llength [lsearch -all [split [format %b $revoke] {}] 1]] $::eco_draw_bits]
@@ -182,6 +198,30 @@ proc plan_change1 {} {
   set busy [expr {[register_value [lindex $phase 0]] | [register_value [lindex $phase 1]]}]
   set running [expr {$reset_release & ~([register_value $start] & ~$busy) & $::eco_draw_mask}]
   set decoded_bank [register u_sweep.decoded_bank]
+
+  # Take the decision's complement where A0's strong buffer carries it past lane 0's
+  # register, and for lane 1 beside that buffer, so that the decision gate keeps its A0 load
+  set hazard_inst [$eco_block findInst [register "g_lane\[0\].u_lane.s4_hazard"]]
+  lassign [inst_centre $hazard_inst] hazard_x hazard_y
+  set live [register u_sweep.decoded_live]
+  set not_revoke ""
+  foreach entry [nets_with_value $revoke [list $live] 8] {
+    lassign $entry net sense
+    set distance [branch_length $net $hazard_x $hazard_y]
+    if {!$sense && ($not_revoke eq "" || $distance < [lindex $not_revoke 1])} {
+      set not_revoke [list $net $distance]
+    }
+  }
+  if {$not_revoke eq ""} {
+    error "eco: no net carries the decision against revoke"
+  }
+  lassign $not_revoke not_revoke distance
+  puts [format "eco: ~revoke on net %s, branch %.1f um from lane 0" [$not_revoke getName] [expr {$distance / double($eco_unit)}]]
+  foreach iterm [$not_revoke getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [inst_centre [$iterm getInst]] driver_x driver_y
+    }
+  }
 
   foreach lane {0 1} {
     set prefix "g_lane\[$lane\].u_lane"
@@ -213,33 +253,77 @@ proc plan_change1 {} {
     }
     set check_equal [drive_far {*}[index_equal "checked index" $check_pairs $lane] $hazard_x $hazard_y]
 
-    # Take the merge gates beside the hazard register. The compares and the decision,
-    # which settle last, pass two of them.
-    set gates [take_spares {ao22 nor2 ao22 ao22 nand2 ao22 ao22 ao22} $hazard_x $hazard_y]
-    lassign $gates slot_gate wait_gate slot_wait_gate revoke_gate keep_gate \
-      check_side_gate keep_side_gate hazard_gate
-
-    # Slot taken by a sweep that is not starting or in reset. An AND-OR gate with its
-    # second pair left on the tie net serves as an AND.
+    # Slot taken by a sweep that is not starting or in reset, and a write pending that
+    # this cycle does not execute. An AND-OR gate with its second pair left on the tie net
+    # serves as an AND.
     set pick [register "u_ingress.u_arbiter.pick_sweep\[$lane\]"]
     set slot [register "u_ingress.s1_sweep_slot\[$lane\]"]
     set pending [register "u_sweep.write_pending\[$lane\]"]
+    set bank [expr {$lane ? [register_value $decoded_bank] : ~[register_value $decoded_bank] & $::eco_draw_mask}]
+    if {$lane == 0} {
+      # Lane 0's register lies about 100 um from the decision, which settles last, so the
+      # choice is made beside it by an OA22x2 that the decision alone passes
+
+      set gates [take_spares {ao22 nor2 ao22 ao22 ao22 ao22 oa22 inv} $hazard_x $hazard_y]
+      lassign $gates slot_gate wait_gate waits_equal_gate select_gate keep_side_gate revoke_side_gate hazard_gate invert
+      connect $slot_gate A1 [tap_or_invert "next sweep slot of bank $lane" [register_value $pick] [list $pick] 1 $hazard_x $hazard_y]
+      connect $slot_gate A2 [tap_or_invert "sweep running for lane $lane" $running [list $held test_mode rst_core_n $start {*}$phase] 1 $hazard_x $hazard_y]
+      set sweep_slot [drive $slot_gate eco_lane${lane}_sweep_slot_next]
+      connect $wait_gate A [tap_or_invert "sweep write pending of bank $lane" [register_value $pending] [list $pending] 0 $hazard_x $hazard_y]
+      connect $wait_gate B [tap_or_invert "sweep slot of bank $lane" [register_value $slot] [list $slot] 1 $hazard_x $hazard_y]
+      set write_waits [drive $wait_gate eco_lane${lane}_write_waits]
+
+      # Compare of the write that waits, and the compare that a revoke in this bank makes
+      connect $waits_equal_gate A1 $write_waits
+      connect $waits_equal_gate A2 $next_equal
+      set waits_equal [drive $waits_equal_gate eco_lane${lane}_write_waits_equal]
+      connect $select_gate A1 [tap_or_invert "decision in bank $lane" $bank [list $decoded_bank] 1 $hazard_x $hazard_y]
+      connect $select_gate A2 $check_equal
+      connect $select_gate B1 [tap_or_invert "decision in bank $lane" $bank [list $decoded_bank] 0 $hazard_x $hazard_y]
+      connect $select_gate B2 $waits_equal
+      set selected [drive $select_gate eco_lane${lane}_revoke_equal]
+
+      # Join the earlier writes and the slot
+      connect $keep_side_gate A1 $hazard_in
+      connect $keep_side_gate A2 $hazard_in
+      connect $keep_side_gate B1 $sweep_slot
+      connect $keep_side_gate B2 $waits_equal
+      set keep_side [drive $keep_side_gate eco_lane${lane}_hazard_without_revoke]
+      connect $revoke_side_gate A1 $hazard_in
+      connect $revoke_side_gate A2 $hazard_in
+      connect $revoke_side_gate B1 $sweep_slot
+      connect $revoke_side_gate B2 $selected
+      set revoke_side [drive $revoke_side_gate eco_lane${lane}_hazard_on_revoke]
+
+      # Choose by the decision: (revoke | kept) & (~revoke | revoked)
+      connect $invert A $not_revoke
+      connect $hazard_gate A1 [drive $invert eco_lane${lane}_revoke]
+      connect $hazard_gate A2 $keep_side
+      connect $hazard_gate B1 $not_revoke
+      connect $hazard_gate B2 $revoke_side
+      connect $hazard_inst D [drive $hazard_gate eco_lane${lane}_hazard_next]
+      continue
+    }
+
+    set gates [take_spares {ao22 nor2 ao22 ao22 nand2 ao22 ao22 ao22} $hazard_x $hazard_y]
+    lassign $gates slot_gate wait_gate
     connect $slot_gate A1 [tap_or_invert "next sweep slot of bank $lane" [register_value $pick] [list $pick] 1 $hazard_x $hazard_y]
     connect $slot_gate A2 [tap_or_invert "sweep running for lane $lane" $running [list $held test_mode rst_core_n $start {*}$phase] 1 $hazard_x $hazard_y]
     set sweep_slot [drive $slot_gate eco_lane${lane}_sweep_slot_next]
-
-    # Write pending that this cycle does not execute
     connect $wait_gate A [tap_or_invert "sweep write pending of bank $lane" [register_value $pending] [list $pending] 0 $hazard_x $hazard_y]
     connect $wait_gate B [tap_or_invert "sweep slot of bank $lane" [register_value $slot] [list $slot] 1 $hazard_x $hazard_y]
     set write_waits [drive $wait_gate eco_lane${lane}_write_waits]
+
+    # Lane 1's compares cross the 100 um instead, so there they enter last
+    lassign [lrange $gates 2 end] slot_wait_gate revoke_gate keep_gate check_side_gate keep_side_gate hazard_gate
     connect $slot_wait_gate A1 $sweep_slot
     connect $slot_wait_gate A2 $write_waits
     set slot_wait [drive $slot_wait_gate eco_lane${lane}_sweep_slot_write_waits]
 
     # Decision to revoke in this bank, in both polarities
-    set bank [expr {$lane ? [register_value $decoded_bank] : ~[register_value $decoded_bank] & $::eco_draw_mask}]
-    set live [register u_sweep.decoded_live]
-    set revoke_net [tap_or_invert "revoke for lane $lane" $revoke [list $live] 1 $hazard_x $hazard_y]
+    set invert [lindex [take_spares inv $driver_x $driver_y] 0]
+    connect $invert A $not_revoke
+    set revoke_net [drive $invert eco_lane${lane}_revoke]
     set bank_net [tap_or_invert "decision in bank $lane" $bank [list $decoded_bank] 1 $hazard_x $hazard_y]
     connect $revoke_gate A1 $revoke_net
     connect $revoke_gate A2 $bank_net

@@ -68,7 +68,7 @@ proc plan_change2 {} {
     set reg [register "u_regs.command_addr\[$bit\]"]
     lappend pattern $reg [expr {($status_offset >> ($bit - 2)) & 1}]
   }
-  bias_registers $pattern
+  bias_decode $pattern
   set select [expr {$::eco_draw_mask}]
   for {set bit 2} {$bit <= 11} {incr bit} {
     set reg [register "u_regs.command_addr\[$bit\]"]
@@ -84,21 +84,30 @@ proc plan_change2 {} {
   set data [register "u_regs.command_wdata\[$flag_bit\]"]
   set not_data [tap_or_invert "write data bit $flag_bit" [register_value $data] [list $data] 0 $x $y]
 
-  # Set on a loss, else clear on a write of 1, reset first
+  # Set on a loss, else clear on a write of 1, reset first. The STATUS write decode
+  # settles late and crosses about 100 um, so it enters the last gate alone:
+  # next = (~write | lost | ~data) & out of reset & (lost | flag)
   set reset_release [expr {([source_value port:test_mode] & [source_value port:rst_core_n])
     | (~[source_value port:test_mode] & [register_value [register u_core_reset.held]])}]
   set not_reset [tap_or_invert "core out of reset" [expr {$reset_release & $::eco_draw_mask}] \
     [list [register u_core_reset.held] test_mode rst_core_n] 1 $x $y]
-  lassign [take_spares {nor2 nor2 oa22} $x $y] clear_gate hold_gate next_gate
-  connect $clear_gate A $not_write_status
-  connect $clear_gate B $not_data
-  set clear [drive $clear_gate eco_overflow_clear]
-  connect $hold_gate A $clear
-  connect $hold_gate B $flag_inverse
-  set kept [drive $hold_gate eco_overflow_kept]
-  connect $next_gate A1 $not_reset
-  connect $next_gate B1 $lost
-  connect $next_gate B2 $kept
+  lassign [take_spares {inv ao22 oa22 oa22} $x $y] flag_gate keep_gate hold_gate next_gate
+  connect $flag_gate A $flag_inverse
+  set flag_true [drive $flag_gate eco_overflow_flag]
+  connect $keep_gate A1 $lost
+  connect $keep_gate A2 $lost
+  connect $keep_gate B1 $not_data
+  connect $keep_gate B2 $not_data
+  set kept [drive $keep_gate eco_overflow_kept]
+  connect $hold_gate A1 $not_reset
+  connect $hold_gate A2 $not_reset
+  connect $hold_gate B1 $lost
+  connect $hold_gate B2 $flag_true
+  set held [drive $hold_gate eco_overflow_held]
+  connect $next_gate A1 $not_write_status
+  connect $next_gate A2 $kept
+  connect $next_gate B1 $held
+  connect $next_gate B2 $held
   connect $flag D [drive $next_gate eco_overflow_next]
 
   # Read the flag as STATUS bit 5

@@ -353,6 +353,28 @@ proc bias_registers {pattern} {
   array unset ::eco_values
 }
 
+# Set registers to a pattern in some draws and to the pattern with one bit changed in
+# others, each bit in turn, the rest random. Half-pattern draws alone let a net that
+# decodes only some of the bits pass for the full decode.
+proc bias_decode {pattern} {
+  set count [expr {[llength $pattern] / 2}]
+  set classes [expr {$count + 4}]
+  set index 0
+  foreach {name bit} $pattern {
+    set value [draw]
+    for {set k 0} {$k < $::eco_draw_bits} {incr k} {
+      set class [expr {$k % $classes}]
+      if {$class < $count + 2} {
+        set wanted [expr {$class == $index ? !$bit : $bit}]
+        set value [expr {($value & ~(1 << $k)) | ($wanted << $k)}]
+      }
+    }
+    set ::eco_sources(reg:$name) [expr {$value & $::eco_draw_mask}]
+    incr index
+  }
+  array unset ::eco_values
+}
+
 # True output value of a register by instance name
 proc register_value {name} {
   set inst [$::eco_block findInst $name]

@@ -251,13 +251,22 @@ buffer beside the driver. The rest sits beside the hazard register:
    * - AO22
      - the two above, chosen by revoke in this bank, into ``s4_hazard/D``
 
-The decision and both compares pass two of the new gates, the rest three. The
-old hazard input (``s3_hazard | s3_swept``) passes two, and the hit path
-itself gains nothing.
+That is lane 1's form. The decision and both compares pass two of the new
+gates, the rest three. The old hazard input (``s3_hazard | s3_swept``) passes
+two, and the hit path itself gains nothing.
 
-Change 1 uses 58 spares: 16 XNOR2x1, 10 NAND2x1, 6 NOR2x1, 14 AO22x1, 6 BUFx2
-and 6 INVx2. The 58 new nets have 1,321 um of wire, the 46 A0 nets that gained
-a pin 1,283 um. It routed in one attempt with no violation, and the final
+Lane 0's register lies about 100 um from the decision, so there the decision
+passes one gate only. A0 already carries its complement past that register
+(``net27117``, from the BUFx6f ``rebuffer27481`` beside the decision gate), and
+the stage taps it there. Beside the register a spare inverter gives the true
+value, and an OA22x2 chooses ``(revoke | kept) & (~revoke | revoked)``. The
+bank select goes into the revoked side, as ``decision in bank ? checked index
+equal : (write waits AND next index equal)``, and both sides are ``old hazard
+input OR (slot next AND compare)``. Lane 1 takes its inverter beside the same
+BUFx6f, so the AO21 that makes the decision keeps its A0 load.
+
+Change 1 uses 57 spares: 16 XNOR2x1, 9 NAND2x1, 6 NOR2x1, 13 AO22x1, 1 OA22x2,
+6 BUFx2 and 6 INVx2. It routed in one attempt with no violation, and the final
 database's route check is empty.
 
 The decision is found by its value over the random draws. With every register
@@ -265,8 +274,13 @@ bit random, ``base_q`` (64 bits) almost never lies below the 49-bit range top,
 so the decision was 0 in every draw and the stage tapped a net that is seldom
 1 (``_041145_``, one term of the range compare). The sign-off's equivalence
 check caught it. The stage now clears the high bits of ``base_q`` and ``top_q``
-in half of the draws, and takes the decision from ``_049046_``, the net that
-also feeds the sweep's own ``write_pending`` logic.
+in half of the draws, and in another half sets the range top high, the range
+base low and the entry live, so that the decision is 1 in 15 draws. Without
+the second bias, a later build again took ``_041145_`` for lane 1. The checked
+indices are also set to all ones in some draws, with one bit cleared at a time
+in others, because without that a build took an incrementer bit
+(``_039607_``) for ``check_idx[1][7]``, which differs from it only when the
+bits below are all ones.
 
 How the mapping was found
 -------------------------
@@ -310,24 +324,24 @@ net:
      - A1 (both)
    * - Setup, func, SS
      - +36.1
-     - -7.2
-     - -83.8 (TNS -92.3)
+     - +35.6
+     - +7.6 (TNS 0)
    * - Setup, shift, SS
      - +682.2
-     - +682.1
-     - +682.1
+     - +682.2
+     - +682.2
    * - Setup, func, FF
      - +219.9
-     - +219.8
-     - +220.3
+     - +219.9
+     - +220.4
    * - Hold, func and shift, FF
      - +8.9
      - +8.9
      - +8.9
    * - Hold, func and shift, SS
      - +33.8
-     - +34.4
-     - +34.4
+     - +33.8
+     - +33.8
 
 Worst slack through the changed logic in A1 (ps):
 
@@ -338,73 +352,91 @@ Worst slack through the changed logic in A1 (ps):
      - Setup, SS, func
      - Hold, FF, func
    * - Lane 0 hazard input, from the range compare
-     - -83.8
-     - +73.7
+     - +103.8
+     - +124.0
    * - Lane 0 hazard input, other inputs
-     - +33.5 (from ``u_regs.sweep_start``)
-     -
+     - +83.2 (from ``u_regs.sweep_start``)
+     - +75.4
    * - Lane 1 hazard input, from the range compare
-     - +32.3
-     - +110.8
+     - +37.2
+     - +116.1
    * - Lane 1 hazard input, other inputs
-     - +13.7 (from ``s3_req``)
-     -
+     - +7.6 (from ``s3_req``)
+     - +107.4
    * - Flag set, clear and hold (change 2)
-     - -7.2 (from ``u_regs.command_write``)
-     - +63.5
+     - +35.6 (from ``u_regs.command_write``)
+     - +81.9
    * - Flag read into ``hs_rdata[5]``
-     - +87.3
-     - +116.5
+     - +96.6
+     - +114.0
    * - Scan link out of the flag
      -
-     - +34.4
+     - +36.7
 
-The decision settles 978 ps after the launch edge (575 ps after the clock
-arrives), and lane 0's register lies 100 um from it::
+The decision settles at 949 ps in A0. Before the fix it crossed the 100 um to
+lane 0's register through a spare inverter and passed two AO22 gates there,
+and its own gate drove the spare inverters as well::
 
   978.1  _088114_/Y (AO21x1, the decision)
  1098.6  spare_row0_6_INVx2_7/Y (29.8 fF, slew 241 ps)
  1202.4  spare_row1_9_AO22x1_20/Y
  1276.0  spare_row1_9_AO22x1_47/Y
- 1278.5  g_lane[0].u_lane.s4_hazard$_DFF_P_/D
   -83.8  slack (VIOLATED)
 
-Lane 0 can gain about 100 ps by letting the decision pass the last gate alone,
-as ``revoke`` in both polarities with the bank folded into the two sides.
-Lane 1 needs the form it has now, because there the compares cross the
-100 um. Change 2 closed at +9.6 ps in the first trial and misses by 7.2 ps
-here, through the STATUS write decode into the flag. Both are open.
+Now lane 0 takes the complement from A0's buffer, which arrives beside the
+register, and the decision passes the inverter and the OA22x2 only::
 
-The sign-off command's own slack check passed on the layout with the wrong
-decision net (``PASS slack 39 of 39 items``, setup +22.9 ps, hold +6.1 ps). It
-was not run again on the final layout.
+  949.3  _088114_/Y (AO21x1, A0 load only)
+  979.0  rebuffer27481/Y (BUFx6f, net27117)
+ 1035.8  spare_row1_9_INVx2_7/Y
+ 1095.7  spare_row1_9_OA22x2_3/Y
+ 1098.5  g_lane[0].u_lane.s4_hazard$_DFF_P_/D
+ +103.8  slack (MET)
+
+Two other forms were built first. With the OA22x2 halfway, at the spare group
+between the sweep and the register, and the decision carried from its own gate
+through a spare inverter and a spare buffer, lane 0 reached -17.9 ps. The
+extra load on the decision gate also left the A0 path into
+``u_sweep.next_idx[1][1]`` at -9.2 ps, until lane 1 took its inverter from the
+buffer as well.
+
+Change 2 missed by 7.2 ps because the STATUS write decode (922.7 ps at
+``_077983_``) crossed 104 um and then passed three gates. The next state is
+now ``(~STATUS write | lost | ~data bit 5) & out of reset & (lost | flag)``,
+so the decode passes the spare buffer beside it and one OA22x2::
+
+  922.7  _077983_/Y (~STATUS write)
+ 1050.8  spare_row0_4_BUFx2_17/Y (32.1 fF, slew 260 ps)
+ 1178.1  spare_errlog_OA22x2_48/Y
+  +35.6  slack (MET)
+
+The flag is now ``spare_errlog_SDFHx1_1``, because the first attempt could
+not reach the pins of ``SDFHx1_0`` and some gates beside it. Change 2 uses 17
+spares: 1 SDFHx1, 6 BUFx2, 2 INVx2, 2 NOR2x1, 1 NAND2x1, 2 AO22x1 and 3 OA22x2.
+
+The sign-off command's own slack check passes on the final layout
+(``PASS slack 39 of 39 items``, setup +27.9 ps, hold +6.1 ps).
 
 Equivalence
 -----------
 
-``make a1-equivalence A1_NETLIST=build/a1/final.v`` now reads the late
-stages' Liberty files, SLVT included, and ends ``Verdict: NOT-EQUIVALENT
-(exit 1)``::
+An earlier layout failed both equivalence checks at ``hs_rdata[5]``
+(``the designs differ at ahb_hrdata[5] in frame 2582``). The net that change 2
+took as the STATUS read select (``_029665_``) decodes only address bits 2, 3
+and 6 to 9, so the flag also read at other offsets. The stage set the address
+to STATUS in half of the draws, and that net matched the full decode in every
+draw by chance. It now also sets the address to STATUS with one bit changed,
+each bit in turn, and takes the full decode's complement ``_029666_`` (a NAND2
+of ``_029665_`` and the decode of bits 4, 5, 10 and 11).
 
-  the designs differ at ahb_hrdata[5] in frame 2582
-  registers without partner (none found): golden _16817_[0], candidate spare_errlog_SDFHx1_0
+On the final layout, the sign-off command's equivalence check, which compares
+each register's next state with the A1 synthesis, passes::
 
-A1 without change 1 (``A1_CHANGES=change2``, built in its own folder) fails in
-the same way in frame 2690, so the fault lies in change 2. The sign-off
-command's equivalence check compares each register's next state with the A1
-synthesis. On the layout with the wrong decision net it named both hazard
-registers and ``hs_rdata[5]``, and on the final layout only the last::
+  PASS  equiv        6 of 6 items passed, 71 s
 
-  FAIL  equiv        5 of 6 items passed, 118 s
-          fail registers: 1 of 18181 registers' next states differ from the
-          synthesised netlist: u_regs.hs_rdata[5]
-
-Change 1 is thus proved register by register against the A1 synthesis, but no
-run has proved the whole of A1 equal to its RTL. The change 2 fault is in its
-read path: the net it takes as the STATUS read select (``_029665_``) decodes
-only address bits 2, 3 and 6 to 9, not bits 4, 5, 10 and 11, so the flag also
-reads at other offsets. That net matched the full decode in all 256 draws by
-chance.
+``make a1-equivalence A1_NETLIST=build/a1/final.v`` proves the whole of A1
+equal to its RTL (both patches applied) and ends ``Verdict: EQUIVALENT (exit
+0)``, after 3 minutes.
 
 Sign-off checks on the frozen start
 -----------------------------------
@@ -426,5 +458,4 @@ settled in that configuration.
 The GDS XOR of A0 and the final A1 (``make gds-xor``) passed, with no
 differing shape below V1 or above M7. The scan shift on the final A1 netlist
 passed on all 16 chains (18,177 flops, chain 8 of 1,207 flops and inverting).
-The ``frozen`` and ``slack`` checks were run on the layout with the wrong
-decision net only.
+These and the ``frozen`` check were not run again on the final layout.
