@@ -20,9 +20,13 @@ A1_MAX_LAYER := M7
 # branch length (um) beyond which a spare buffer or inverter beside the driver takes a
 # signal, so that no existing path gets the load of a long branch
 A1_TAP_REACH := 20
+# distance (um) over which a spare buffer repeats a new net, so that its far inputs stay
+# within the Liberty slew limit of 320 ps at the slow corner
+A1_REPEAT_REACH := 80
 
 A1_ENV = $(LATE_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) RESULTS_DIR=$(CURDIR)/$(A1_FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) ECO_BELOW_LAYER=$(A1_BELOW_LAYER) ECO_TAP_REACH=$(A1_TAP_REACH) \
+  ECO_REPEAT_REACH=$(A1_REPEAT_REACH) \
   ECO_MIN_LAYER=$(A1_MIN_LAYER) ECO_MAX_LAYER=$(A1_MAX_LAYER) $(ROUTE_ENV)
 A1_COMMON := $(LATE_COMMON) flow/a1.mk tools/eco.mk $(PNR_ECO_HOOKS)
 
@@ -75,7 +79,7 @@ $(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SC
 	  TIMING_LIBS="$$(call corner_libs,$$(word 1,$$(subst _, ,$$*)))" TIMING_REPORT=$(CURDIR)/$$@ \
 	  TIMING_PATHS=$(CURDIR)/$$(@:.rpt=.paths) TIMING_THROUGH="$$(A1_TIMING_THROUGH)" \
 	  $$(PNR_TIMING_RUN) $(FLOW_SCRIPTS)/a1_timing.tcl > $$(@:.rpt=.log) 2>&1 \
-	  || { tail -20 $$(@:.rpt=.log); echo "a1: timing $(1) $$* failed, see $$(@:.rpt=.log)"; exit 1; }
+	  || { rm -f $$@; tail -20 $$(@:.rpt=.log); echo "a1: timing $(1) $$* failed, see $$(@:.rpt=.log)"; exit 1; }
 	@grep -h "^timing: " $$(@:.rpt=.log)
 endef
 $(eval $(call a1_timing,start,$(A1_START)))

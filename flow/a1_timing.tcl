@@ -48,6 +48,12 @@ foreach delay {max min} {
 }
 puts $out [format "tns %s %.1f" $tag [total_negative_slack -max]]
 
+# Check the slew at every pin against the Liberty limits
+set slew_over [sta::max_slew_violation_count]
+puts $out [format "slew %s %d pins over" $tag $slew_over]
+puts [format "timing: %s slew, %d pins over the limit" $tag $slew_over]
+report_check_types -max_slew -violators -digits 1
+
 # Report the worst paths through the spares in use
 proc worst_path {delay args} {
   set end {}
@@ -108,3 +114,6 @@ if {[llength [info procs ::hook_end_timing]]} {
   ::hook_end_timing
 }
 puts "timing: $tag, $used spare outputs in use, report in $::env(TIMING_REPORT)"
+if {$slew_over} {
+  error "timing: $slew_over pins over the slew limit at $tag"
+}

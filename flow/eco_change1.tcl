@@ -132,8 +132,20 @@ proc index_equal {what pairs lane} {
 # A spare buffer beside a driver takes its output to a far point
 proc drive_far {net gate x y} {
   lassign [inst_centre $gate] gx gy
-  if {hypot($gx - $x, $gy - $y) <= $::env(ECO_TAP_REACH) * $::eco_unit} {
+  set distance [expr {hypot($gx - $x, $gy - $y)}]
+  if {$distance <= $::env(ECO_TAP_REACH) * $::eco_unit} {
     return $net
+  }
+
+  # Beyond the repeat reach an inverter beside the driver and one halfway carry it,
+  # because a buffer and a repeating buffer cost lane 1's compare about 20 ps
+  if {$distance > $::env(ECO_REPEAT_REACH) * $::eco_unit} {
+    set first [lindex [take_spares inv $gx $gy] 0]
+    connect $first A $net
+    set inverse [drive $first [$net getName]_inverse]
+    set second [lindex [take_spares inv [expr {($gx + $x) / 2}] [expr {($gy + $y) / 2}]] 0]
+    connect $second A $inverse
+    return [drive $second [$net getName]_buffered]
   }
   set buffer [lindex [take_spares buf $gx $gy] 0]
   connect $buffer A $net

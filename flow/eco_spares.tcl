@@ -806,6 +806,65 @@ proc detach_from_tie {net iterms} {
   puts [format "eco: %d pins off %s, %d of its %d wire items removed" [llength $iterms] [$net getName] [dict size $removed] $count]
 }
 
+# Split the long reach of a planned net with spare buffers on the way, so that no input
+# beyond the repeat reach of its driver sees a slow slew. Loads within reach stay on
+# the driver, the far ones move to the last buffer.
+proc repeat_far_loads {} {
+  set reach [expr {$::env(ECO_REPEAT_REACH) * $::eco_unit}]
+  set drivers {}
+  set loads {}
+  set index 0
+  foreach step $::eco_plan {
+    lassign $step iterm net
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$net getName] [list [$iterm getInst] $net]
+    } else {
+      dict lappend loads [$net getName] $index
+    }
+    incr index
+  }
+  dict for {name entry} $drivers {
+    lassign $entry driver net
+    if {![dict exists $loads $name]} {
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    set longest 0
+    foreach index [dict get $loads $name] {
+      lassign [inst_centre [[lindex $::eco_plan $index 0] getInst]] lx ly
+      set distance [expr {hypot($lx - $dx, $ly - $dy)}]
+      if {$distance > $reach} {
+        lappend far $index
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+        set longest [expr {max($longest, $distance)}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set tx [expr {$sum_x / [llength $far]}]
+    set ty [expr {$sum_y / [llength $far]}]
+    set stages [expr {int(ceil($longest / double($reach)))}]
+    set source $net
+    for {set k 1} {$k < $stages} {incr k} {
+      set bx [expr {round($dx + ($tx - $dx) * $k / double($stages))}]
+      set by [expr {round($dy + ($ty - $dy) * $k / double($stages))}]
+      set buffer [lindex [take_spares buf $bx $by] 0]
+      connect $buffer A $source
+      set source [drive $buffer ${name}_repeated$k]
+    }
+    foreach index $far {
+      lset ::eco_plan $index 1 $source
+    }
+    puts [format "eco: %s reaches %d pins %.1f um away through %d spare buffers" $name [llength $far] \
+      [expr {$longest / double($::eco_unit)}] [expr {$stages - 1}]]
+  }
+}
+
 # Make the planned edits: pins off the tie nets, then a routing session for the rest
 proc apply_plan {} {
   set ties {}
@@ -1083,6 +1142,7 @@ proc make_change {plan before attempts} {
     unset -nocomplain ::eco_groups
     trial_begin
     $plan
+    repeat_far_loads
     apply_plan
     set result [route_changes $before]
     if {![llength $result]} {

@@ -459,3 +459,66 @@ The GDS XOR of A0 and the final A1 (``make gds-xor``) passed, with no
 differing shape below V1 or above M7. The scan shift on the final A1 netlist
 passed on all 16 chains (18,177 flops, chain 8 of 1,207 flops and inverting).
 These and the ``frozen`` check were not run again on the final layout.
+
+Slew
+----
+
+The sign-off command's electrical check failed on this layout, with 10 pins
+over the Liberty limit of 320 ps at SS (3 at TT and FF)::
+
+  fail slew/func/SS: 10 pins over; worst spare_row0_0_NOR2x1_5/B 0.5997 ns (at most 0.32),
+  spare_errlog_AO22x1_11/B1 0.5949 ns (at most 0.32)
+
+Every one was a new net that a single-strength spare drove over 146 to 254 um
+of wire: write data bit 5 and the flag's read path in change 2 (about 228 um
+each way between the register file and the error log), and lane 1's decision,
+write-pending and next-index compare nets in change 1. The timing stages did
+not report slew, so the build passed.
+
+Now each new net whose loads lie beyond 80 um of its driver (``A1_REPEAT_REACH``)
+is split by spare buffers at equal steps along the way, from the spare groups
+nearest those points. On lane 1's next-index compare a buffer beside the
+driver and a second buffer halfway cost 20 ps (-9.3 ps into ``s4_hazard``), so
+a compare carried beyond that reach passes two spare INVx2 instead, one beside
+the driver and one halfway. Change 2 now uses 24 spares and change 1 four more
+than before. ``flow/a1_timing.tcl`` reports the pins over the limit at each
+corner and mode, and the timing stage fails on any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Pins over the slew limit, SS func (A1 timing stage)
+     - 10, worst 596.5 ps
+     - 0
+   * - Setup, func, SS, whole design
+     - +7.6
+     - +4.9
+   * - Setup, func, SS, after change 2
+     - +35.6
+     - +12.4
+   * - Lane 1 hazard input, other inputs (setup, SS)
+     - +7.6 (from ``s3_req``)
+     - +4.9 (from ``s3_req``)
+   * - Flag set, clear and hold (setup, SS)
+     - +35.6
+     - +12.5 (the STATUS write decode through a repeating buffer)
+   * - Hold, func and shift, FF and SS
+     - +8.9, +33.8
+     - +8.9, +33.8
+
+On the new layout the sign-off command's electrical, slack, equiv and frozen
+checks pass::
+
+  PASS  frozen       11 of 11 items passed, 215 s
+  PASS  equiv        6 of 6 items passed, 395 s
+  PASS  electrical   13 of 13 items passed, 670 s
+  PASS  slack        39 of 39 items passed, 674 s
+  figures: period_ns=0.909 setup_slack_ns=0.026398 hold_slack_ns=0.006147
+
+``make a1-equivalence A1_NETLIST=build/a1/final.v`` ends ``Verdict:
+EQUIVALENT (exit 0)``. The GDS XOR, the scan shift and the other sign-off
+checks were not run again on this layout. The tables in the results section
+above are from the layout before this fix.
