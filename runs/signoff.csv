@@ -19,3 +19,23 @@ dorsten_cbu,setup_slack_ns,0.034599
 dorsten_cbu,synth_cells,57368
 dorsten_cbu,timed_endpoints,76151
 dorsten_cbu,wire_length_um,1.04432e+06
+dorsten_cbu_a1,bench_cycles,2040
+dorsten_cbu_a1,bench_hit_checks_per_cycle,2
+dorsten_cbu_a1,bench_hit_latency_cycles,7
+dorsten_cbu_a1,bench_one_bank_latency_cycles,7
+dorsten_cbu_a1,bench_steady_end_ns,1831.2
+dorsten_cbu_a1,bench_steady_start_ns,926.7
+dorsten_cbu_a1,bench_tracker_depth,40
+dorsten_cbu_a1,cell_area_um2,13189.7
+dorsten_cbu_a1,core_area_um2,34163.4
+dorsten_cbu_a1,die_area_um2,37339.3
+dorsten_cbu_a1,excepted_endpoints,1604
+dorsten_cbu_a1,exceptions,12
+dorsten_cbu_a1,hold_slack_ns,0.006145
+dorsten_cbu_a1,max_delays_ns,0.909
+dorsten_cbu_a1,period_ns,0.909
+dorsten_cbu_a1,power_mw,74.7515
+dorsten_cbu_a1,setup_slack_ns,0.027885
+dorsten_cbu_a1,synth_cells,57332
+dorsten_cbu_a1,timed_endpoints,76155
+dorsten_cbu_a1,wire_length_um,1.04763e+06
