@@ -1,5 +1,5 @@
 Worst paths of the frozen A0 layout and the respin's logic
-=========================================================
+===========================================================
 
 This run reports the worst paths of the A0 layout that the respin starts
 from (layout scripts of ``2824e91``; the files are those of
