@@ -72,7 +72,7 @@ a1-timing: $(A1_TIMING_REPORTS)
 
 # $(1) stage, $(2) its database
 define a1_timing
-$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS)
+$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS)
 	@mkdir -p $(A1_FLOW_BUILD)
 	@$$(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) STAGE_INPUT=$$(realpath $(2)) \
 	  TIMING_CORNER=$$(word 1,$$(subst _, ,$$*)) TIMING_MODE=$$(word 2,$$(subst _, ,$$*)) \

@@ -1,31 +1,10 @@
 # Timing of one corner and mode
 
-# Read the kit, the corner's Liberty alone and the layout
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(TIMING_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
-set_thread_count $::env(NUM_CORES)
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
-source [file dirname [info script]]/steps.tcl
-
-# Read the mode's constraints, with port budgets from the tree
-set ::env(SIGNOFF_MODE) $::env(TIMING_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extract the wires, with the strap resistance that the platform leaves out
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Open the layout in the corner and mode
+set session_libs $::env(TIMING_LIBS)
+set session_mode $::env(TIMING_MODE)
+set session_sdc $::env(SDC_FILE)
+source [file dirname [info script]]/open_layout.tcl
 
 set tag "$::env(TIMING_CORNER) $::env(TIMING_MODE)"
 set out [open $::env(TIMING_REPORT) w]

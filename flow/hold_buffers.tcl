@@ -1,29 +1,10 @@
 # Hold buffers of the final layout
 
-# Kit, one corner's Liberty and the final layout
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(REPORT_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT)
-set_thread_count $::env(NUM_CORES)
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
-source [file dirname [info script]]/steps.tcl
-
-# Constraints of the mode in which repair placed the buffers
-set ::env(SDC_MODE) $::env(REPORT_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Extracted wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Open the final layout in the mode in which repair placed the buffers
+set session_libs $::env(REPORT_LIBS)
+set session_mode $::env(REPORT_MODE)
+set session_sdc $::env(SDC_FILE)
+source [file dirname [info script]]/open_layout.tcl
 report_worst_slack -min
 
 set block [ord::get_db_block]

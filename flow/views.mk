@@ -6,7 +6,7 @@ include tools/views.mk
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
 corner_libs = $(call cell_libs,$(FLOW_LATE_VTS),$(1)) $(FLOW_MACRO_LIBS)
-VIEW_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/steps.tcl tools/views.mk $(PNR_LATE_HOOKS)
+VIEW_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/views.mk $(PNR_LATE_HOOKS)
 
 # Views of one layout: $(1) target, $(2) build folder with final.odb, final.v and final.gds
 define view_rules

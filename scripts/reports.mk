@@ -19,7 +19,7 @@ REPORT_ENV = $(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_REPORT_HOOKS) NUM_CORES=$(RE
 worst-paths: $(REPORT_DIR)/paths_SS.txt $(REPORT_DIR)/paths_FF.txt
 	$(PYTHON) scripts/worst_paths.py $^
 
-$(REPORT_DIR)/paths_%.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/paths.tcl
+$(REPORT_DIR)/paths_%.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/paths.tcl $(FLOW_SCRIPTS)/open_layout.tcl
 	@mkdir -p $(REPORT_DIR)
 	@echo "paths: $* in func"
 	@$(REPORT_ENV) REPORT_MODE=func REPORT_CORNER=$* REPORT_DELAY=$(call report_delay,$*) \
@@ -32,7 +32,7 @@ $(REPORT_DIR)/paths_%.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/paths.tcl
 hold-buffers: $(REPORT_DIR)/hold_buffers.txt
 	$(PYTHON) scripts/hold_buffers.py --listing $<
 
-$(REPORT_DIR)/hold_buffers.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/hold_buffers.tcl
+$(REPORT_DIR)/hold_buffers.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/hold_buffers.tcl $(FLOW_SCRIPTS)/open_layout.tcl
 	@mkdir -p $(REPORT_DIR)
 	@echo "hold buffers: tracing in the flow's own mode at FF"
 	@$(REPORT_ENV) REPORT_MODE=flow REPORT_LIBS="$(call report_libs,FF)" REPORT_FILE=$(CURDIR)/$@.partial \
