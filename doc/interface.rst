@@ -681,13 +681,15 @@ Where requests meet
        before it sees the old entry, one that read after it sees the new one.
    * - Sweep write against a lookup of the same bank and index
      - A lookup reads in cycle 1 after arrival and commits in cycle 4. A
-       sweep write before the read leaves the entry invalid, and one in the
-       read cycle cannot happen, because the sweep and the lookup never share
-       a bank slot. A0: a sweep write in cycle 2 or 3 makes the lookup a miss,
-       and one in cycle 4 is not compared, so the lookup hits. A1 (change 1):
-       a sweep write in any cycle from the read to the commit, the commit
-       cycle included, makes it a miss. A write after the commit does not
-       change the verdict.
+       sweep write takes a bank slot of its own, in which no source of that
+       bank is accepted, and is made in the cycle after that slot, as a
+       lookup's read is. A sweep write before the read leaves the entry
+       invalid, and one in the read cycle cannot happen, because the sweep
+       and the lookup never share a bank slot. A0: a sweep write in cycle 2
+       or 3 makes the lookup a miss, and one in cycle 4 is not compared, so
+       the lookup hits. A1 (change 1): a sweep write in any cycle from the
+       read to the commit, the commit cycle included, makes it a miss. A
+       write after the commit does not change the verdict.
    * - Sweep start against a lookup in flight
      - A lookup that read in an earlier epoch than its commit is a miss.
    * - Sweep and reset walk on one index
