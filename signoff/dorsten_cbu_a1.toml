@@ -92,3 +92,35 @@ reason = "four-phase register handshake, each domain's reset state and the inter
 scheme = "qualified"
 from = ["u_ahb.hs_write", "u_ahb.hs_addr", "u_ahb.hs_wdata", "u_regs.hs_rdata"]
 reason = "register command and read data, held stable while the handshake request or acknowledge that the other domain synchronizes is high"
+
+# Faults in the late changes, planted in the patched A1 sources that the bench reads
+[[fault]]
+patch = "tests/cases/faults/a1_commit_cycle_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/a1_revoke_write_not_ahead.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/a1_next_index_current.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/a1_same_cycle_pair_unflagged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/a1_release_cycle_unflagged.patch"
+fails = "bench"
+
+# A clear in the cycle of a loss is inside the window in which the ports allow either
+# outcome, so the bench cannot see it, and the assertion bound into the error log does.
+[[fault]]
+patch = "tests/cases/faults/a1_clear_wins.patch"
+command = "make lane-checks-bench LANE_TREE=build/a1/src LANE_BUILD=build/fault_lane_checks"
+says = "a dropped denial left ERR_OVERFLOW clear"
+
+[[fault]]
+patch = "tests/cases/faults/a1_flag_read_bit.patch"
+fails = "bench"
