@@ -31,11 +31,11 @@ dorsten_cbu_a1,core_area_um2,34163.4
 dorsten_cbu_a1,die_area_um2,37339.3
 dorsten_cbu_a1,excepted_endpoints,1604
 dorsten_cbu_a1,exceptions,12
-dorsten_cbu_a1,hold_slack_ns,0.006145
+dorsten_cbu_a1,hold_slack_ns,0.006147
 dorsten_cbu_a1,max_delays_ns,0.909
 dorsten_cbu_a1,period_ns,0.909
-dorsten_cbu_a1,power_mw,74.7515
-dorsten_cbu_a1,setup_slack_ns,0.027885
+dorsten_cbu_a1,power_mw,74.7513
+dorsten_cbu_a1,setup_slack_ns,0.026398
 dorsten_cbu_a1,synth_cells,57332
 dorsten_cbu_a1,timed_endpoints,76155
-dorsten_cbu_a1,wire_length_um,1.04763e+06
+dorsten_cbu_a1,wire_length_um,1.04764e+06
