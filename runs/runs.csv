@@ -30,3 +30,5 @@ cts_gate_placement (t4),final,23.9,0.0,8.1,0,0,
 signoff_fifth,final (whole sign-off from a clean checkout; SIGNOFF PASS; A0 frozen),34.6,0.0,6.1,0,0,13190
 signoff_a1_first,A1 final (whole sign-off, clean checkout of e2dd4a4; SIGNOFF FAIL on slew),27.9,0.0,6.1,0,0,13190
 a1_without_change1,A1 final with change 2 alone (flow timing; sign-off command not run),12.4,0.0,8.9,0,not run,13190
+signoff_release A0,final (release run on a clean clone of f05a25f; SIGNOFF PASS with --release),34.6,0.0,6.1,0,0,13190
+signoff_release A1,A1 final (release run on a clean clone of f05a25f; SIGNOFF PASS with --release),26.4,0.0,6.1,0,0,13190
