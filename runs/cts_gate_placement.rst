@@ -115,7 +115,7 @@ Spare XNOR2
 
 The RVT XNOR2's fast view has six timing groups where its slow and typical
 views have four, and the layout tool passes by the two that the slow view
-lacks (STA-1122), so hold through an RVT XNOR2 spare would be timed on fewer
+lacks (with a warning, ``tools/log_excerpts.rst``), so hold through an RVT XNOR2 spare would be timed on fewer
 arcs at FF. The spare groups now hold the LVT XNOR2, whose three views agree.
 Every other spare kind has the same groups at SS, TT and FF.
 

@@ -57,9 +57,8 @@ output; in ``func`` the input is held at 0 and in ``shift`` the budget is
 60 ps on global routes, a bound that this path sets. The worst true path on
 global routes was ``u_missq.g_entry[6].stored_req[204]`` to
 ``u_tracker.trk_room[1]`` (-19.4 ps), which the repair on extracted wires
-closed in its first round::
-
-  [INFO RCX-0911] Round 1 kept: setup slack 4.394, total 0.000, hold slack 6.305, pins at or over limits 0.
+closed in its first round: setup slack +4.4 ps, hold slack +6.3 ps, no pin at
+or over its limits (``tools/log_excerpts.rst``).
 
 Hold repair added about 13,000 buffers after the clock tree, most of them on
 scan paths (flop output to the next flop's scan input) at the fast corner.

@@ -2,12 +2,9 @@ Routing against the stacked tag-bit macros
 ==========================================
 
 The first detailed route of the placed and clock-tree design ended after 11
-rounds with 4 violations that no new start removed::
-
-  violation type: Metal Spacing
-      srcs: net:_018437_ inst:u_missq.u_tagcache.g_way\[0\].u_tag.u_macro
-      bbox = (43.3180, 45.2640) - (43.3420, 45.3120) on Layer M4
-  [WARNING DRT-9910] 4 violations are left after 11 rounds; this layout does not close.
+rounds with 4 violations that no new start removed, the first a metal spacing
+violation on M4 between net ``_018437_`` and the tag macro of tag-bit way 0
+(the router's lines are in ``tools/log_excerpts.rst``).
 
 There was one in each tag-bit column, at the same height. Each is the wire
 into ``rd_out[0]`` of a way's line macro, the lowest pin on its pin edge,

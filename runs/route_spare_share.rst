@@ -10,15 +10,9 @@ were sized again at 3.8% of the placed area (29 groups of about 15 um2,
 The detailed route then did not close. Three calls of the router, each going
 on from the wires of the one before, left the same three shorts on M6 over
 the tag-bit columns, two of them against clock nets that carry the
-non-default rule of the upper tree::
-
-  violation type: Short
-      srcs: net:net5378 net:clknet_2_0__f__019036_
-      bbox = (87.9890, 26.7520) - (88.2990, 26.7840) on Layer M6
-  violation type: Short
-      srcs: net:net11580 net:clknet_leaf_2__019038_
-      bbox = (101.7490, 26.6240) - (102.1230, 26.6560) on Layer M6
-  [WARNING DRT-9910] 3 violations are left after 29 rounds; this call does not close the route.
+non-default rule of the upper tree (nets ``net5378`` and ``net11580``
+against ``clknet_2_0__f__019036_`` and ``clknet_leaf_2__019038_``; the
+router's lines are in ``tools/log_excerpts.rst``).
 
 Over a macro only M6 runs east to west, and the tag-bit columns carry the
 validator's tag-bit and fill-data path besides the clock. The route stage now
