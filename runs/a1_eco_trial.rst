@@ -12,8 +12,8 @@ was taken by ``make a1-timing``, one session for each corner and mode.
 
 Both stages ended with no router violation, and the final check of the A1
 database found none either. The A1 netlist (``final.v``) was proved equal to
-the A1 sources (both patches applied) by the project's equivalence job:
-``Verdict: EQUIVALENT (exit 0)``. The scan shift passed on the A1 netlist, with
+the A1 sources (both patches applied) by the project's equivalence job,
+which passed. The scan shift passed on the A1 netlist, with
 chain 8 now 1,207 flops long and inverting.
 
 Change 2 closes. Change 1 misses setup at SS by up to 428 ps, and cannot close
@@ -435,8 +435,7 @@ each register's next state with the A1 synthesis, passes::
   PASS  equiv        6 of 6 items passed, 71 s
 
 ``make a1-equivalence A1_NETLIST=build/a1/final.v`` proves the whole of A1
-equal to its RTL (both patches applied) and ends ``Verdict: EQUIVALENT (exit
-0)``, after 3 minutes.
+equal to its RTL (both patches applied) and passed, after 3 minutes.
 
 Sign-off checks on the frozen start
 -----------------------------------
@@ -518,7 +517,6 @@ checks pass::
   PASS  slack        39 of 39 items passed, 674 s
   figures: period_ns=0.909 setup_slack_ns=0.026398 hold_slack_ns=0.006147
 
-``make a1-equivalence A1_NETLIST=build/a1/final.v`` ends ``Verdict:
-EQUIVALENT (exit 0)``. The GDS XOR, the scan shift and the other sign-off
+``make a1-equivalence A1_NETLIST=build/a1/final.v`` passed. The GDS XOR, the scan shift and the other sign-off
 checks were not run again on this layout. The tables in the results section
 above are from the layout before this fix.

@@ -20,7 +20,6 @@ fix it passes:
    a1: applying eco/change2_bench.patch
    a1: applying eco/change2_rtl.patch
    equivalence: build/a1c2_flow/final.v against the A1 RTL (change2)
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    equivalence: passed
 
 The change stage's own timing of the final database, each corner and mode in

@@ -76,7 +76,8 @@ The project's own checks in the same make run:
    A0  reset-xcheck: PASS; lane-checks: passed
    A0  SLVT share 6.2% of 81489 cells; spares 3.58% of the cell area, farthest core point 28.3 um
    A0  SS func clk_core: 18742 pins, insertion 394.0 ps, skew 45.9 ps  FAULT: skew over 40
-   A1  equivalence: build/a1/final.v against the A1 RTL (change1 change2): EQUIVALENT
+   A1  equivalence: build/a1/final.v against the A1 RTL (change1 change2)
+   A1  equivalence: passed
    A1  scan-shift: chain 8: 1207 flops, clock clk_core, inverting
    A1  scan-shift: PASS (16 chains, 18177 flops, 6 s)
    A1  lane-checks: passed in build/a1/src (both controls fire)
