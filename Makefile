@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include flow/a1.mk
+include flow/release.mk
 include flow/views.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
@@ -66,7 +67,7 @@ readme-picture: picture
 	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
-ci: test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early
+ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

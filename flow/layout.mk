@@ -78,15 +78,19 @@ $(FLOW_BUILD)/spares.inputs: FORCE $(FLOW_BUILD)/place.odb $(filter $(FLOW_BUILD
 $(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/spares.inputs
 	$(call late_stage,spares,$(FLOW_BUILD)/place.odb,spares)
 
-# Clock trees, then setup and hold repair
+# Clock trees, then setup and hold repair. A later revision names a tree script of its
+# own, the files that it reads and its settings.
+CTS_SCRIPT ?= cts
+CTS_SOURCES ?= $(FLOW_SCRIPTS)/macro_clocks.tcl $(FLOW_SCRIPTS)/scan.tcl
+CTS_ENV ?=
 cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD)/cts.inputs: FORCE $(FLOW_BUILD)/spares.odb
-	@$(STAMP) $@ $(FLOW_BUILD)/spares.odb $(LATE_COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/macro_clocks.tcl $(FLOW_SCRIPTS)/scan.tcl \
-	  --text "$(LATE_ENV)" "$(PNR_VERSION)"
+	@$(STAMP) $@ $(FLOW_BUILD)/spares.odb $(LATE_COMMON) $(FLOW_SCRIPTS)/$(CTS_SCRIPT).tcl $(CTS_SOURCES) \
+	  --text "$(LATE_ENV)$(CTS_ENV)" "$(PNR_VERSION)"
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
-	$(call late_stage,cts,$(FLOW_BUILD)/spares.odb,cts)
+	$(call late_stage,$(CTS_SCRIPT),$(FLOW_BUILD)/spares.odb,cts,$(CTS_ENV))
 
 # Global route, repair on its wires, detailed route
 route: $(FLOW_BUILD)/route.odb

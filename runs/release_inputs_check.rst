@@ -1,0 +1,33 @@
+Stage inputs of the released layouts
+====================================
+
+Release 1.0's databases of A0 and A1 must stay buildable exactly as released
+while revision B0 is laid out in the same checkout. ``make
+check-release-inputs`` holds every file that the A0 and A1 stages read, from
+synthesis to GDS (69 files: RTL, constraints, floorplan settings, the stage
+scripts and their make includes, the late-change patches), to the checksums
+in ``flow/release_inputs.sha256``. CI runs it on every landing.
+
+The list was written by ``make release-inputs-list`` once the tree stage's
+script became a make variable (``CTS_SCRIPT``, with ``CTS_SOURCES`` and
+``CTS_ENV``), so that B0 can name a tree script of its own. That change keeps
+every A0 stage stamp as it was: ``make final`` in the A0 build folder redid
+only the GDS, whose stamp holds ``flow/layout.mk``, and the GDS came out with
+release 1.0's checksum ``6f9007d2…``. A0's final DEF kept ``e67e4053…`` and
+A1's final DEF ``211af038…``.
+
+The check was seen to fail once on an edited input. With one space added at
+the end of a line of ``flow/cts.tcl``::
+
+  release inputs: 69 files against flow/release_inputs.sha256
+  sha256sum --check --strict --quiet flow/release_inputs.sha256
+  flow/cts.tcl: FAILED
+  sha256sum: WARNING: 1 computed checksum did NOT match
+  make: *** [flow/release.mk:19: check-release-inputs] Error 1
+
+With the file restored it passed again.
+
+What it does not cover: a file that a future edit makes the A0 or A1 stages
+read for the first time is not in the list, and the kit's own files
+(Liberty, LEF, GDS) and the tools' versions are outside the repository.
+The tools' versions are part of every stage's stamp instead.
