@@ -15,6 +15,8 @@ include flow/flow.mk
 include eco/eco.mk
 include flow/a1.mk
 include flow/release.mk
+include flow/b0.mk
+include scripts/views_compare.mk
 include flow/views.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
@@ -67,7 +69,7 @@ readme-picture: picture
 	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
-ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early
+ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early b0-ci
 
 clean:
 	rm -rf $(BUILD)/*
