@@ -1,0 +1,129 @@
+# Revision B0: A1's function laid out afresh, with its own clock tree
+
+# Changes built in; B0_CHANGES=change2 builds B0 without change 1 in a folder of its own
+B0_CHANGES ?= change1 change2
+B0_BUILD ?= build/b0$(if $(filter change1,$(B0_CHANGES)),,_$(subst $(space),_,$(strip $(B0_CHANGES))))
+B0_DESIGN = $(B0_BUILD)/design.json
+B0_RTL_LIST = $(PYTHON) -c "import json; print(' '.join(json.load(open('$(B0_DESIGN)'))['files']))"
+
+# Settings of B0's tree stage
+# skew bound of the tree builder (ps): at A0's 30 ps it keeps 57 ps back for routing and
+# adds about 660 buffers (112 um2) to a tree whose routed skew still came out over 50 ps
+B0_CLOCK_MAX_SKEW := 40
+# gated branches moved against the mean arrival at SS, each pattern naming clock gates
+# with its target in ps: the ingress hold branches ahead of it, by 7 ps more than they
+# are meant to keep once routed, as the stage's estimate gave on the trial layouts; the
+# fill master's address branch after it, as A0 had it (+6 ps routed), because the
+# tag-change addresses reach its gate's enable and its registers in 12 to 15 levels of
+# logic
+B0_BRANCH_TARGETS := u_ingress.g_hold*.u_hold_gate.u_icg -28 u_missq.u_fill.u_address_gate.u_icg 15
+B0_PAD_CELLS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+B0_BRANCH_BAND := 3
+# mean arrival of clk_core at SS to keep (ps): A0's from its clock check, plus 12 of the
+# 14 to 18 ps by which the stage's estimate came out later than the extracted trial
+# layouts, since each level of buffers moved to another flavour moves it by 8 to 10 ps
+B0_CLOCK_MEANS := flow/a0_clock_means.txt
+B0_MEAN_ALLOWANCE := 12
+B0_MEAN_TARGET = $(shell awk '$$1 == "SS" && $$2 == "func" && $$3 == "clk_core" { print $$4 + $(B0_MEAN_ALLOWANCE) }' $(B0_CLOCK_MEANS))
+# From the tree on, hold repair may use the kit's hold delay cells (HB1xp67 to HB4xp67),
+# which A0's list bars with the other thin cells: one of them at FF delays as much as two
+# or three buffers of the same area. The thin cells' names begin with A, HA, I, M, N, O and X.
+B0_LATE_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
+  $(foreach prefix,A HA I M N O X,$(prefix)*xp*_ASAP7*)
+# hold delay cells for the port buffers of inputs that feed registers alone, by delay
+B0_INPUT_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+B0_CTS_ENV = B0_BRANCH_TARGETS="$(B0_BRANCH_TARGETS)" B0_BRANCH_BAND=$(B0_BRANCH_BAND) B0_PAD_CELLS="$(B0_PAD_CELLS)" \
+  B0_MEAN_TARGET=$(B0_MEAN_TARGET) B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" DONT_USE_CELLS="$(B0_LATE_DONT_USE)"
+# spare cells: 3.4% of the cell area at placement keeps 3% of B0's smaller final area
+B0_SPARE_SHARE := 0.034
+
+# The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
+B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" \
+  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_hold.tcl $(FLOW_SCRIPTS)/scan.tcl" \
+  CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)"' \
+  SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
+
+.PHONY: b0 b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
+  a0-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-views signoff-b0
+
+# Patched A1 sources and their bench in B0's folder
+b0-source:
+	@$(MAKE) --no-print-directory a1-source A1_BUILD=$(B0_BUILD) A1_CHANGES="$(B0_CHANGES)"
+
+# Layout to GDS and its picture
+b0: b0-source
+	@$(B0_MAKE) final
+
+# Through placement, as CI runs it
+b0-place: b0-source
+	@$(B0_MAKE) place
+
+# Placed netlist against the A1 RTL
+b0-equivalence: b0-place
+	@$(B0_MAKE) equivalence FLOW_LIBS="$(FLOW_LIBS)"
+
+# Early sign-off run on the placed layout
+b0-early: b0-place
+	signoff run signoff/dorsten_cbu_b0.toml --early $(B0_BUILD)/place.def -D b0=$(B0_BUILD) \
+	  --out $(BUILD)/signoff/b0_early
+
+b0-ci: b0-equivalence b0-early
+	@$(B0_MAKE) check-floorplan
+
+# Final netlist against the A1 RTL
+b0-final-equivalence: b0
+	@$(MAKE) --no-print-directory a1-equivalence A1_BUILD=$(B0_BUILD) A1_CHANGES="$(B0_CHANGES)" \
+	  A1_NETLIST=$(B0_BUILD)/final.v
+
+# Layout checks, with the mean clock arrival of each corner held to A0's
+CLOCK_CHECK = $(PYTHON) scripts/check_clocks.py --sdc $(FLOW_SDC) --tech-lef $(FLOW_TECH_LEF) \
+  --sc-lef $(FLOW_SC_LEF) --macro-lef $(FLOW_MACRO_LEF) --lib-dir $(FLOW_LIB_DIR) --vts $(FLOW_LATE_VTS) \
+  --macros $(FLOW_MACROS) --rcx $(FLOW_PLATFORM)/rcx_patterns.rules --threads $(FLOW_THREADS)
+
+b0-checks: b0
+	@$(B0_MAKE) check-utilization check-slvt check-spares FINAL_DEF=$(B0_BUILD)/final.def
+	$(CLOCK_CHECK) --def $(B0_BUILD)/final.def --work $(B0_BUILD)/clocks --skew 40 --insertion 450 \
+	  --mean-reference $(B0_CLOCK_MEANS) --mean-tolerance 10
+
+# A0's mean arrivals, the reference of B0's clock check; skew and insertion are judged
+# by A0's own check, so they are not limited here
+a0-clock-means: final
+	$(CLOCK_CHECK) --def $(FLOW_BUILD)/final.def --work $(FLOW_BUILD)/clocks_means --skew 1000 --insertion 1000 \
+	  --write-means $(B0_CLOCK_MEANS)
+
+# Scan shift through every chain of the final netlist
+b0-scan-shift: b0
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B0_BUILD)/final.v SIM_CHECKS_BUILD=$(B0_BUILD)/simchecks
+
+# Four-state reset check and the bound assertions on the A1 RTL
+b0-reset-xcheck: b0-source
+	$(PYTHON) scripts/reset_xcheck.py --design $(B0_DESIGN) --bench $(B0_BUILD)/src/tb/reset_xcheck_tb.sv \
+	  --build $(B0_BUILD)/simchecks/reset_xcheck --simulator '$(SIM_CHECK_COMMAND)'
+
+b0-lane-checks: b0-source
+	@$(MAKE) --no-print-directory lane-checks LANE_TREE=$(B0_BUILD)/src LANE_BUILD=$(B0_BUILD)/lane_checks
+
+# The sign-off command's lock, design and bench checks on B0's sources
+b0-bench: b0-source
+	signoff run signoff/dorsten_cbu_b0.toml --only lock,design,bench -D b0=$(B0_BUILD) \
+	  -j $(THREADS) --out $(BUILD)/signoff/$(notdir $(B0_BUILD))_bench
+
+# Hold buffers by class and the worst paths of the final layout
+b0-reports: b0
+	@$(B0_MAKE) hold-buffers worst-paths
+
+# Hand-off views, with the abstract's pins held to A0's and the timing models compared
+# with A0's at every port
+b0-views: b0
+	@$(B0_MAKE) views
+	@$(MAKE) --no-print-directory compare-views VIEWS_CANDIDATE=$(B0_BUILD)/views
+
+# The whole sign-off of B0: the sign-off command and the project's own checks
+signoff-b0: b0 b0-final-equivalence
+	signoff run signoff/dorsten_cbu_b0.toml -j $(THREADS) -D b0=$(B0_BUILD) $(SIGNOFF_ARGS)
+	@status=0; \
+	$(MAKE) --no-print-directory b0-scan-shift || status=1; \
+	$(MAKE) --no-print-directory b0-reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory b0-lane-checks || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	exit $$status

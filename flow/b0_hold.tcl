@@ -1,0 +1,87 @@
+# Input hold of revision B0
+
+# Registers' data pins that a port buffer drives, or nothing where it drives logic
+proc port_buffer_loads {buffer} {
+  set out [[$buffer findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return {}
+  }
+  set pins {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    lappend pins [get_pins [$iterm getName]]
+  }
+  return $pins
+}
+
+# Worst slack of a list of pins, setup (max) or hold (min)
+proc worst_pin_slack {pins side} {
+  set worst 1e30
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_$side])}]
+  }
+  return $worst
+}
+
+# Give each input port's own buffer a hold delay cell where the registers that it feeds
+# miss hold: the smallest of the cells, in order of delay, that meets the hold margin at
+# every load and keeps the setup margin. A port that only feeds registers has a large
+# setup budget, so its buffer can carry the delay that hold repair would otherwise put
+# into one to four more cells on the same wire.
+proc delay_input_buffers {cells hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set changed 0
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [lindex $buffers 0]
+    set loads [port_buffer_loads $buffer]
+    if {![llength $loads]} {
+      continue
+    }
+    incr ports
+    if {[worst_pin_slack $loads min] >= $hold_margin} {
+      continue
+    }
+    # the port buffers are held by dont_touch against later repairs, so the hold is let go
+    # for the swap alone
+    set original [$buffer getMaster]
+    $buffer setDoNotTouch 0
+    set chosen ""
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[worst_pin_slack $loads max] < $setup_margin} {
+        break
+      }
+      set chosen $cell
+      if {[worst_pin_slack $loads min] >= $hold_margin} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $buffer swapMaster $original
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $chosen]
+      incr changed
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "hold: $changed of $ports port buffers that feed registers alone take a hold delay cell"
+}
