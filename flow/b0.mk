@@ -19,27 +19,35 @@ B0_CLOCK_MAX_SKEW := 40
 B0_BRANCH_TARGETS := u_ingress.g_hold*.u_hold_gate.u_icg -28 u_missq.u_fill.u_address_gate.u_icg 15
 B0_PAD_CELLS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 B0_BRANCH_BAND := 3
-# mean arrival of clk_core at SS to keep (ps): A0's from its clock check, plus 12 of the
-# 14 to 18 ps by which the stage's estimate came out later than the extracted trial
-# layouts, since each level of buffers moved to another flavour moves it by 8 to 10 ps
+# mean arrival of clk_core at SS to keep (ps): A0's from its clock check, plus the 28 ps
+# by which the stage's estimate came out later than the extracted layout with this tree
+# (14 to 18 ps with the tree of a 30 ps bound)
 B0_CLOCK_MEANS := flow/a0_clock_means.txt
-B0_MEAN_ALLOWANCE := 12
+B0_MEAN_ALLOWANCE := 28
 B0_MEAN_TARGET = $(shell awk '$$1 == "SS" && $$2 == "func" && $$3 == "clk_core" { print $$4 + $(B0_MEAN_ALLOWANCE) }' $(B0_CLOCK_MEANS))
 # From the tree on, hold repair may use the kit's hold delay cells (HB1xp67 to HB4xp67),
 # which A0's list bars with the other thin cells: one of them at FF delays as much as two
 # or three buffers of the same area. The thin cells' names begin with A, HA, I, M, N, O and X.
 B0_LATE_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
   $(foreach prefix,A HA I M N O X,$(prefix)*xp*_ASAP7*)
-# hold delay cells for the port buffers of inputs that feed registers alone, by delay
+# hold delay cells for the port buffers of inputs that feed registers alone and of outputs
+# that a register drives alone, by delay
 B0_INPUT_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# hold slack (ps) that the port buffers aim at beyond the margin, for what routing takes,
+# and at outputs also for the flow's reference register, up to 12 ps after the mean at FF
+B0_INPUT_HOLD_EXTRA := 10
+B0_OUTPUT_HOLD_EXTRA := 22
+# setup slack (ps) under which an input's port buffer takes its SLVT twin
+B0_INPUT_SETUP_AIM := 40
 B0_CTS_ENV = B0_BRANCH_TARGETS="$(B0_BRANCH_TARGETS)" B0_BRANCH_BAND=$(B0_BRANCH_BAND) B0_PAD_CELLS="$(B0_PAD_CELLS)" \
-  B0_MEAN_TARGET=$(B0_MEAN_TARGET) B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" DONT_USE_CELLS="$(B0_LATE_DONT_USE)"
+  B0_MEAN_TARGET=$(B0_MEAN_TARGET) B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" B0_INPUT_HOLD_EXTRA=$(B0_INPUT_HOLD_EXTRA) \
+  B0_OUTPUT_HOLD_EXTRA=$(B0_OUTPUT_HOLD_EXTRA) B0_INPUT_SETUP_AIM=$(B0_INPUT_SETUP_AIM) DONT_USE_CELLS="$(B0_LATE_DONT_USE)"
 # spare cells: 3.4% of the cell area at placement keeps 3% of B0's smaller final area
 B0_SPARE_SHARE := 0.034
 
 # The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
 B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" \
-  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_hold.tcl $(FLOW_SCRIPTS)/scan.tcl" \
+  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl" \
   CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)"' \
   SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
 

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/b0_clocks.tcl
-source $::env(FLOW_DIR)/b0_hold.tcl
+source $::env(FLOW_DIR)/b0_ports.tcl
 
 # Move each clock gate to the centre of its registers
 puts "clock: [centre_clock_gates] clock gates moved to the centre of their registers"
@@ -50,8 +50,13 @@ report_branch_arrivals clk_core
 # Scan chains in the order of the tree's leaves
 reorder_chains_by_leaf
 
-# Delay cells in the port buffers of inputs whose registers miss hold
+# Delay cells in the port buffers of inputs whose registers miss hold, and of outputs
+# whose registers launch too early for their hold budget
 delay_input_buffers $::env(B0_INPUT_DELAY_CELLS) $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
+delay_output_buffers $::env(B0_INPUT_DELAY_CELLS) $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
+
+# Faster port buffers on the inputs of long paths
+speed_input_buffers $::env(B0_INPUT_SETUP_AIM)
 
 # Slew and load, then setup at the slow corner and hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10

@@ -1,0 +1,181 @@
+# Port buffers of revision B0
+
+# Registers' data pins that a port buffer drives, or nothing where it drives logic
+proc port_buffer_loads {buffer} {
+  set out [[$buffer findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return {}
+  }
+  set pins {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    lappend pins [get_pins [$iterm getName]]
+  }
+  return $pins
+}
+
+# Worst slack of a list of pins, setup (max) or hold (min)
+proc worst_pin_slack {pins side} {
+  set worst 1e30
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_$side])}]
+  }
+  return $worst
+}
+
+# Give each input port's own buffer a hold delay cell where the registers that it feeds
+# miss hold: the smallest of the cells, in order of delay, that meets the hold margin and
+# a further allowance for routing (B0_INPUT_HOLD_EXTRA) at every load and keeps the setup
+# margin. A port that only feeds registers has a large
+# setup budget, so its buffer can carry the delay that hold repair would otherwise put
+# into one to four more cells on the same wire.
+proc delay_input_buffers {cells hold_margin setup_margin} {
+  set hold_aim [expr {$hold_margin + $::env(B0_INPUT_HOLD_EXTRA)}]
+  set block [ord::get_db_block]
+  set changed 0
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [lindex $buffers 0]
+    set loads [port_buffer_loads $buffer]
+    if {![llength $loads]} {
+      continue
+    }
+    incr ports
+    if {[worst_pin_slack $loads min] >= $hold_aim} {
+      continue
+    }
+    # the port buffers are held by dont_touch against later repairs, so the hold is let go
+    # for the swap alone
+    set original [$buffer getMaster]
+    $buffer setDoNotTouch 0
+    set chosen ""
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[worst_pin_slack $loads max] < $setup_margin} {
+        break
+      }
+      set chosen $cell
+      if {[worst_pin_slack $loads min] >= $hold_aim} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $buffer swapMaster $original
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $chosen]
+      incr changed
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "hold: $changed of $ports port buffers that feed registers alone take a hold delay cell"
+}
+
+# Give each output port's own buffer a hold delay cell where a register drives the port
+# through inverters and buffers alone and the port misses hold: the smallest of the cells
+# that meets the hold margin and the allowance (B0_OUTPUT_HOLD_EXTRA) at the port and
+# keeps the setup margin. The output budgets count from the mean clock arrival, which the
+# flow's sessions take from one register that may lie up to 12 ps after the mean at FF,
+# so the allowance covers that as well as routing.
+proc delay_output_buffers {cells hold_margin setup_margin} {
+  set hold_aim [expr {$hold_margin + $::env(B0_OUTPUT_HOLD_EXTRA)}]
+  set block [ord::get_db_block]
+  set changed 0
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[llength [$net getITerms]] != 1} {
+      continue
+    }
+    # a register behind inverters and buffers alone, as scan flops give only QN
+    set source [net_driver [[$buffer findITerm A] getNet]]
+    while {$source ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$source getInst] getMaster] getName]]} {
+      set source [net_driver [[[$source getInst] findITerm A] getNet]]
+    }
+    if {$source eq "NULL" || ![regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    incr ports
+    set port [get_ports [$bterm getName]]
+    if {[get_property $port slack_min] >= $hold_aim} {
+      continue
+    }
+    set original [$buffer getMaster]
+    $buffer setDoNotTouch 0
+    set chosen ""
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      if {[get_property $port slack_max] < $setup_margin} {
+        break
+      }
+      set chosen $cell
+      if {[get_property $port slack_min] >= $hold_aim} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $buffer swapMaster $original
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $chosen]
+      incr changed
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "hold: $changed of $ports output port buffers driven by a register take a hold delay cell"
+}
+
+# Give the port buffer of each input whose paths miss the setup aim its SLVT twin. The
+# memory-side tag-change addresses, for one, reach registers and a clock gate's enable
+# through 12 to 15 levels of logic from a 365 ps input budget.
+proc speed_input_buffers {setup_aim} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![regsub {^(BUF.*_ASAP7_75t_)(R|L)$} [$master getName] {\1SL} twin]} {
+      continue
+    }
+    set out [[$buffer findITerm Y] getNet]
+    if {$out eq "NULL" || [get_property [get_pins [[$buffer findITerm Y] getName]] slack_max] >= $setup_aim} {
+      continue
+    }
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $twin]
+    $buffer setDoNotTouch 1
+    incr changed
+  }
+  puts "setup: $changed input port buffers on paths under $setup_aim ps of setup slack take their SLVT twin"
+}
