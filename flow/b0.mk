@@ -19,12 +19,14 @@ B0_CLOCK_MAX_SKEW := 40
 B0_BRANCH_TARGETS := u_ingress.g_hold*.u_hold_gate.u_icg -28 u_missq.u_fill.u_address_gate.u_icg 15
 B0_PAD_CELLS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 B0_BRANCH_BAND := 3
-# mean arrival of clk_core at SS to keep (ps): A0's from its clock check, plus the 28 ps
-# by which the stage's estimate came out later than the extracted layout with this tree
-# (14 to 18 ps with the tree of a 30 ps bound)
+# mean arrival of each clock at SS to keep (ps): A0's from its clock check, plus the gap
+# by which the stage's estimate came out later than the extracted layout with this tree,
+# 28 ps for clk_core (14 to 18 ps with the tree of a 30 ps bound) and 18 ps for hclk
 B0_CLOCK_MEANS := flow/a0_clock_means.txt
-B0_MEAN_ALLOWANCE := 28
-B0_MEAN_TARGET = $(shell awk '$$1 == "SS" && $$2 == "func" && $$3 == "clk_core" { print $$4 + $(B0_MEAN_ALLOWANCE) }' $(B0_CLOCK_MEANS))
+B0_MEAN_ALLOWANCE_clk_core := 28
+B0_MEAN_ALLOWANCE_hclk := 18
+B0_MEAN_TARGETS = $(foreach clock,clk_core hclk,$(clock) \
+  $(shell awk '$$1 == "SS" && $$2 == "func" && $$3 == "$(clock)" { print $$4 + $(B0_MEAN_ALLOWANCE_$(clock)) }' $(B0_CLOCK_MEANS)))
 # From the tree on, hold repair may use the kit's hold delay cells (HB1xp67 to HB4xp67),
 # which A0's list bars with the other thin cells: one of them at FF delays as much as two
 # or three buffers of the same area. The thin cells' names begin with A, HA, I, M, N, O and X.
@@ -40,7 +42,7 @@ B0_OUTPUT_HOLD_EXTRA := 22
 # setup slack (ps) under which an input's port buffer takes its SLVT twin
 B0_INPUT_SETUP_AIM := 40
 B0_CTS_ENV = B0_BRANCH_TARGETS="$(B0_BRANCH_TARGETS)" B0_BRANCH_BAND=$(B0_BRANCH_BAND) B0_PAD_CELLS="$(B0_PAD_CELLS)" \
-  B0_MEAN_TARGET=$(B0_MEAN_TARGET) B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" B0_INPUT_HOLD_EXTRA=$(B0_INPUT_HOLD_EXTRA) \
+  B0_MEAN_TARGETS="$(B0_MEAN_TARGETS)" B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" B0_INPUT_HOLD_EXTRA=$(B0_INPUT_HOLD_EXTRA) \
   B0_OUTPUT_HOLD_EXTRA=$(B0_OUTPUT_HOLD_EXTRA) B0_INPUT_SETUP_AIM=$(B0_INPUT_SETUP_AIM) DONT_USE_CELLS="$(B0_LATE_DONT_USE)"
 # spare cells: 3.4% of the cell area at placement keeps 3% of B0's smaller final area
 B0_SPARE_SHARE := 0.034

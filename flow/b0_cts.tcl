@@ -43,8 +43,10 @@ foreach {pattern target} $::env(B0_BRANCH_TARGETS) {
 detailed_placement
 estimate_parasitics -placement
 
-# Keep the mean arrival of A0, which the SoC's timing of the port budgets counts from
-match_mean_arrival clk_core $::env(B0_MEAN_TARGET)
+# Keep the mean arrivals of A0, which the SoC's timing of the port budgets counts from
+foreach {clock target} $::env(B0_MEAN_TARGETS) {
+  match_mean_arrival $clock $target
+}
 report_branch_arrivals clk_core
 
 # Scan chains in the order of the tree's leaves
