@@ -106,9 +106,10 @@ b0-scan-shift: b0
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B0_BUILD)/final.v SIM_CHECKS_BUILD=$(B0_BUILD)/simchecks
 
 # Four-state reset check and the bound assertions on the A1 RTL
+# (run inside the patched copy, whose design description names its models as the script expects)
 b0-reset-xcheck: b0-source
-	$(PYTHON) scripts/reset_xcheck.py --design $(B0_DESIGN) --bench $(B0_BUILD)/src/tb/reset_xcheck_tb.sv \
-	  --build $(B0_BUILD)/simchecks/reset_xcheck --simulator '$(SIM_CHECK_COMMAND)'
+	cd $(B0_BUILD)/src && $(PYTHON) $(ROOT)/scripts/reset_xcheck.py --design design.json --bench tb/reset_xcheck_tb.sv \
+	  --build $(abspath $(B0_BUILD))/simchecks/reset_xcheck --simulator '$(SIM_CHECK_COMMAND)'
 
 b0-lane-checks: b0-source
 	@$(MAKE) --no-print-directory lane-checks LANE_TREE=$(B0_BUILD)/src LANE_BUILD=$(B0_BUILD)/lane_checks
