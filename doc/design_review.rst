@@ -228,3 +228,72 @@ Specification work
      - minor
      - ``MISSQ_DEPTH`` is 14 (two lanes over five stages, plus four misses).
      - ``misses``
+
+Revision B0 review
+------------------
+
+The plan for revision B0 (see *Revision B0* in the specification) was read in
+the same way before any of its layout work. Rows 24 to 28 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The ingress target did not meet the input hold target. A0's median
+       input skew of 36.5 ps at FF holds the 5% derate on the unshared clock
+       path (5 to 11 ps) and the flow's 10 ps of early inputs, so with the
+       ingress branches only at the mean each of the 1,891 payload bits
+       still needs 1.3 to 2.3 buffers (2,400 to 4,300), against a target of
+       under 756. Pulling ingress early while the tracker's ``burst_q``
+       stays at 394 ps keeps the skew at 43 to 54 ps.
+     - serious
+     - The ingress hold branches arrive 11 to 22 ps before the mean at FF,
+       within the sign-off window for registers on port paths; the late
+       branches are brought back to a stated band around the mean; the
+       input-port class target is at most a quarter of A0's.
+     - Hold buffers by class and the clock check on B0
+       (``runs/b0_layout.rst``); sign-off ``clocks`` at every corner
+   * - 25
+     - One bench for B0 with and without change 1: A0's bench expects a
+       grant for a sweep write in the commit cycle and A1's a miss, so
+       whichever is locked fails one variant.
+     - serious
+     - Each change set's bench is the locked ``tb/`` with the locked bench
+       patches of that set, applied by make; B0 is signed off with both
+       changes, and B0 without change 1 builds and passes its own bench.
+     - ``make b0-bench`` for both change sets; sign-off ``lock``
+   * - 26
+     - B0's tree, macro-clock and scan-order edits fell in the scripts that
+       A0's tree stage reads, so make would rebuild A0, and A1 on it,
+       differently, and the release checksums would change.
+     - serious
+     - B0's differing stages are scripts of their own in their own build
+       folder; CI fails if any file that A0's or A1's stages read differs
+       from release 1.0.
+     - ``make check-release-inputs`` in CI, seen to fail once
+       (``runs/release_inputs_check.rst``); A0 and A1 rebuilt to their
+       checksums
+   * - 27
+     - A drop-in that keeps the pins but not the clock arrival: port budgets
+       count from the block's own mean arrival, so a B0 tree 47 ps later
+       still passes sign-off but shifts every port against the SoC's timing
+       of A0's views.
+     - serious
+     - The mean clock arrival at SS, TT and FF stays within 10 ps of A0's,
+       and B0's timing views are compared with A0's at every port.
+     - ``make b0-checks`` against ``flow/a0_clock_means.txt``; view
+       comparison in ``runs/b0_views.rst``
+   * - 28
+     - The area goal of 12,700 um2 sat 12 um2 under its own projection,
+       while two layouts of one netlist differed by 629 cells.
+     - minor
+     - A goal of 12,800 um2, from three quarters of the input-port class
+       and a third of the tree-caused buffers, with margin for the spread
+       between layouts.
+     - Sign-off goal ``cell_area_um2`` in B0's whole run

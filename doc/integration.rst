@@ -134,3 +134,37 @@ The scan chain that passes the error log is one flip-flop longer in A1, and
 the flag's flip-flop inverts the data on that chain. The test program must
 use A1's own scan description.
 
+
+Revision B0
+-----------
+
+Revision B0 has A1's function and drops into A0's place in the SoC: the same
+ports, pin shapes, pin order, outline, supply straps and scan ports. Its
+cells and wires are laid out afresh, so its timing views replace A0's and
+A1's, and its GDS differs from theirs on every layer. The driver sees A1's
+behaviour (both changes above); ``make b0 B0_CHANGES=change2`` builds B0
+without the change of the revocation order.
+
+The clock as the SoC sees it stays A0's: the mean arrival of ``clk_core``
+and of ``hclk`` at the registers, which the port budgets count from, lies
+within 10 ps of A0's at SS, TT and FF (``clk_core`` 1.3 to 2.0 ps earlier, ``hclk`` 1.7 to 5.6 ps earlier). Inside the block the
+ingress hold registers, which capture the device ports, are clocked about
+20 ps before the mean at SS and 12 ps before it at FF, and the port buffers
+of those inputs are hold delay cells. An input's hold at the block's pins is
+therefore met inside the block with more margin than in A0, and an input's
+setup has correspondingly less, within a setup budget of about 320 ps at SS.
+The clock skew inside the block is larger than A0's (78.3 ps at SS against 45.9 ps), and the latest registers arrive 6 ps later than A0's latest, which
+the SoC does not see at the pins.
+
+B0's LEF pins equal A0's exactly. Its timing models differ from A0's at the
+ports where the port buffers became hold delay cells: the input hold
+constraints fall by up to 127 ps at SS and the setup constraints rise by the
+same delay, and the 132 memory-side outputs whose port buffer is a hold
+delay cell drive more weakly. Keep the load on every output at the
+constraints' 4 fF or less: at 92 fF such an output's rise transition at SS
+is 2.07 ns, against 0.70 ns in A0. The models' largest clock insertion is 28
+to 34 ps later than A0's. The comparison is in the run records
+(``runs/b0_views.rst``).
+
+The scan chains keep their ports and lengths but not their order of flops,
+so the test program needs B0's own scan description.

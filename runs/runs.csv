@@ -32,3 +32,11 @@ signoff_a1_first,A1 final (whole sign-off, clean checkout of e2dd4a4; SIGNOFF FA
 a1_without_change1,A1 final with change 2 alone (flow timing; sign-off command not run),12.4,0.0,8.9,0,not run,13190
 signoff_release A0,final (release run on a clean clone of f05a25f; SIGNOFF PASS with --release),34.6,0.0,6.1,0,0,13190
 signoff_release A1,A1 final (release run on a clean clone of f05a25f; SIGNOFF PASS with --release),26.4,0.0,6.1,0,0,13190
+b0 trial 1 (moves up one level; tree evened first),final (flow timing; sign-off command not run),2.5,,7.9,0,not run,13024
+b0 trial 3 (moves up with slower gates),final (flow timing; sign-off command not run),3.2,0.0,6.8,0,not run,13053
+b0 trial 5 (input port buffers as hold delay cells),final (flow timing; sign-off command not run),-8.2,,6.1,0,not run,12875
+b0 trial 7 (ingress -28 ps; mean by RVT levels),final (flow timing; sign-off command not run),-26.0,,7.1,0,not run,12880
+b0 trial 9 (fill address branch held back by a pad),final (flow timing; sign-off command not run),7.5,0.0,7.2,0,not run,12811
+b0 trial 12 (tree builder bound 40 ps),final (flow timing; sign-off command not run),6.0,0.0,5.6,0,not run,12697
+b0 trial 18 (output port buffers as delay cells; SLVT input buffers),final (flow timing; sign-off command not run),3.1,0.0,7.0,0,not run,12686
+b0 trial 19 (hclk mean held to A0's; the layout signed off),final (flow timing),18.9,0.0,9.7,0,see signoff_b0,12665
