@@ -53,9 +53,7 @@ B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_
   CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)"' \
   SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
 
-
-.PHONY: b0-picture
-.PHONY: b0 b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
+.PHONY: b0 b0-picture b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
   a0-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-views signoff-b0
 
 # Patched A1 sources and their bench in B0's folder
