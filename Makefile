@@ -36,15 +36,16 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/dorsten_cbu.toml --early $(PLACED_DEF)
 
-# The whole sign-off of both revisions: each layout to GDS, the sign-off command and the
-# project's own checks, then the GDS XOR of the two. Every part runs, and the target fails
-# at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the three revisions: each layout to GDS, the sign-off command and
+# the project's own checks, then the GDS XOR of A0 and A1. Every part runs, and the target
+# fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-a1 || status=1; \
 	$(MAKE) gds-xor || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
 
