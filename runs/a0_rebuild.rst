@@ -35,3 +35,28 @@ All three gave the same files:
 The GDS is written without time stamps since ``bcdee6e``; before that its
 header held the time of the merge. Builds at another thread count were not
 compared, and are not expected to match.
+
+A1's final files
+----------------
+
+Revision A1's final files from ``make a1`` at the same pinned thread counts
+are the same in the build of the release clone of ``f05a25f`` (release 1.0)
+and in the build folder of the working checkout, whose A1 stage inputs equal
+release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``final.odb``
+     - ``2db5ab05ae317c5afe5f3f221e14b47a29c786774a5b287d79100082219f76a5``
+   * - ``final.def``
+     - ``211af0385aea3e9d67b3c789414edc8fb8cfe72d31400d9beea46975a32b471b``
+   * - ``final.v``
+     - ``f55c1f82e01cf5509429e4bb04cedd5581eaf5e2bdb5700f1a74ea76dd3e8ca7``
+   * - ``final.gds``
+     - ``ddbce90057e894a6b6383c466bcbc8496d753e1ac8a1983f08e56f777038a8ff``
+
+``make check-release-inputs`` holds the files that these stages read to
+release 1.0's checksums (``runs/release_inputs_check.rst``).
