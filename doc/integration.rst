@@ -69,8 +69,8 @@ other. Both enter on the west edge. The block's clock tree starts at its
 clock pins; its insertion delay from the pin is at most 450 ps at the slow
 corner.
 
-Hold at the fast corner has 6.1 ps of margin inside the block in both
-revisions. If you time the block flat in the SoC, with the SoC's own clock
+Hold at the fast corner has 6.1 ps of margin inside the block in A0 and A1,
+and 9.7 ps in B0. If you time the block flat in the SoC, with the SoC's own clock
 arrival at its pins, check hold on the block's registers there too.
 
 Scan

@@ -363,6 +363,196 @@ touches. The result is proved equal to the patched RTL and signed off with
 A0's limits under a configuration of its own (``signoff/dorsten_cbu_a1.toml``),
 which also compares the layout with A0's.
 
+Revision B0
+-----------
+
+Revision B0 is the next base-layer stepping of the block: a drop-in for A0's
+slot in the SoC, with A1's function (both late changes), laid out afresh to
+recover the area and hold margin that A0's clock structure cost. It adds no
+function and no port. A0 and A1 stay buildable exactly as released: B0's
+differing stages are scripts of their own (``flow/b0_cts.tcl`` with
+``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and ``flow/b0_scan.tcl``),
+chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds every file
+that A0's and A1's stages read to the checksums of release 1.0.
+
+What stays
+~~~~~~~~~~
+
+The RTL is A1's: A0's RTL with both late changes' patches from ``eco/``, and
+no RTL change of its own. ``make b0 B0_CHANGES=change2`` builds B0 without
+change 1 in ``build/b0_change2``, because change 1 still awaits the approval
+of the revocation order, and each change set's bench is the locked ``tb/``
+with the bench patches of that set. The top module, every port, every pin's
+layer, position and order, the outline and the scan ports are A0's, from the
+same floorplan, pin, macro and power grid scripts. So is the clock as the SoC
+sees it: the mean clock arrival at SS, TT and FF stays within 10 ps of A0's,
+because the port budgets count from it and the SoC's four instances were
+timed against A0's views. The macros keep their places. The limits, hold
+margins, derates, uncertainties and port budgets are A0's, and so are the
+spare groups' rule (3% of the cell area, every point within 30 um), the SLVT
+ceiling and the IR-drop limit.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+A0's final layout has 8,675 hold buffers (723 um2 of its 13,190 um2 of cell
+area). 7,559 of them sit on input paths into the ingress hold registers, whose
+gated branches arrive with the mean or after it, while the inputs launch at
+the mean less the flow's own 10 ps of early inputs, and the hold check adds
+the 5% derate on the clock path. 1,032 more come from the tree outright
+(scan hops across leaves, consecutive lane stages on separate gated branches,
+SRAM clock pins hung on the tree after it was built). B0 changes these:
+
+* The ingress hold branches are moved ahead of the mean arrival. Each of the
+  eight ingress gates is hung one level of the tree higher than the tree
+  builder put it, and where that overshoots, its gate cell takes a higher
+  threshold voltage. The target is given at SS against the tree stage's own
+  estimate, which puts these branches about 7 ps further ahead than the
+  routed layout does.
+* The port buffer of every input that feeds registers alone becomes a hold
+  delay cell (``HB1xp67`` to ``HB4xp67``), the smallest that meets the hold
+  margin at its registers, with 10 ps more for routing, and keeps the setup
+  margin. These ports have about 320 ps of setup budget at SS, and the port
+  buffer is already on the wire, so the delay costs no cell. The port buffer
+  of every output that a register drives through inverters alone does the
+  same where the port misses hold, with 22 ps more, because the flow's
+  sessions count the output budgets from one register that lay up to 12 ps
+  after the mean at FF. Hold repair from the tree on may also take the hold
+  delay cells, which A0's list of cells barred with the other thin cells.
+* The port buffer of every input whose paths keep under 40 ps of setup slack
+  takes its SLVT twin. The memory-side tag-change addresses reach registers
+  and a clock gate's enable through 12 to 15 levels of logic from a 365 ps
+  budget.
+* The SRAM clock pins stay on the clock while the tree is built, so the tree
+  builder balances them with their registers. The kit's memory views give no
+  insertion delay at the clock pin, so the pins are balanced as register
+  clock pins are.
+* The scan chains are ordered by clock leaf, as in A0.
+* The fill master's address branch is held back to where A0 had it, about
+  6 ps after the mean, by a pad buffer in front of its gate. The tag-change
+  addresses (``memtag_addr``) reach that gate's enable and its registers
+  through 12 to 15 levels of logic from a memory-side input, and with the
+  branch 9 ps early the gate's enable check missed setup by 10 ps.
+* The tree stage brings the mean arrival of ``clk_core`` to A0's by giving
+  the buffers of the upper levels of the tree, which every register lies
+  below, their RVT or SLVT twins, one level at a time.
+* The spare groups take 3.4% of the cell area at placement instead of 4%,
+  which keeps 3% of B0's smaller final area.
+
+The flow's own 10 ps of early inputs for hold repair stays, since no
+correlation of the flow's and the sign-off's hold figures on B0's input
+paths was made.
+
+Clock tree by branch
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives each branch's arrival against the mean clock arrival of
+``clk_core``, on the final B0 layout and on A0's, from the project's clock
+check on the extracted wires (``runs/b0_layout.rst``). The tree stage works
+from its own estimate, so its targets are set where that estimate puts the
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Target
+     - B0 at SS (mean, range)
+     - B0 at FF
+     - A0 at SS / FF
+   * - Ingress hold (8 gates)
+     - 2,040
+     - 11 to 22 ps before the mean at FF (-28 ps at SS in the stage's
+       estimate)
+     - -21.5 (-43.7 to +1.7) ps
+     - -11.8 ps
+     - +7.3 / +3.8 ps
+   * - Fill master's address (1 gate)
+     - 44
+     - as A0, about +6 ps
+     - +3.4 ps
+     - +7.8 ps
+     - +6.2 / +6.9 ps
+   * - Tracker entries (40 gates)
+     - 4,280
+     - the band
+     - +10.2 (-15.4 to +34.6) ps
+     - +6.7 ps
+     - +6.6 / +2.7 ps
+   * - SRAM clock pins
+     - 12
+     - balanced with their registers
+     - -4.7 to -11.4 ps
+     - -4.1 to -6.0 ps
+     - +13.9 to +19.2 ps at SS
+   * - Every clock pin
+     - 18,656
+     - a band of 40 ps around the mean at SS
+     - 98% within -32.0 to +21.7 ps, skew 78.3 ps
+     - skew 54.6 ps
+     - skew 45.9 ps at SS
+
+The band is missed: the ingress branches alone span 45 ps once routed, and
+the tracker's entries came out 11 ps later than the stage estimated them.
+The mean arrival, which the SoC sees, is held to A0's (next table).
+
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - B0 target
+     - B0
+   * - ``cell_area_um2`` (sign-off goal)
+     - 13,189.7 um2
+     - at most 12,800 um2
+     - 12,665.1 um2
+   * - Hold buffers on input paths
+     - 7,559
+     - at most 1,890
+     - 2,339 (missed)
+   * - Skew / insertion at SS, ``func`` and ``shift`` (own check)
+     - 45.9 / 394.0 ps
+     - at most 40 / 450 ps
+     - 78.3 / 399.9 ps (skew missed)
+   * - Mean clock arrival of ``clk_core`` at SS, TT and FF
+     - 366.6, 270.3, 215.8 ps
+     - within 10 ps of A0's
+     - -1.3, -1.7, -2.0 ps from A0's
+   * - Mean clock arrival of ``hclk`` at SS, TT and FF
+     - 134.3, 98.1, 77.6 ps
+     - within 10 ps of A0's
+     - -1.7, -4.3, -5.6 ps from A0's
+   * - Setup and hold, every corner, both modes
+     - pass
+     - pass
+     - pass: setup +15.1 ps at SS, hold +9.7 ps at FF
+   * - Hold uncertainty, derates, port budgets
+     - as locked
+     - unchanged
+     - unchanged
+   * - Spares, SLVT, IR drop, outline, pins
+     - 3.58%, 6.2%, 2.35%
+     - the same rules; A0's outline and pins
+     - 3.16% (27.9 um), 6.7%, 2.35% (estimate); A0's outline and pins
+   * - Power at TT on the bench's workload
+     - 74.7 mW
+     - reported against A0
+     - 72.9 mW (estimate)
+
+The area goal of 12,800 um2 is the sign-off limit of revision B0. Removing
+three quarters of A0's input-port class of hold buffers (about 465 um2 of
+buffers) and a third of the tree-caused ones from A0's 13,190 um2 gives about
+12,700 um2, and the margin covers the spread of about 50 um2 between layouts
+of one netlist. The input-port class is held to a quarter of A0's 7,559
+buffers (1,890), counted by class on the final layout with ``make
+b0-reports``.
+
 RTL freeze and outline
 ----------------------
 
