@@ -42,3 +42,4 @@ b0 trial 18 (output port buffers as delay cells; SLVT input buffers),final (flow
 b0 trial 19 (hclk mean held to A0's; the layout signed off),final (flow timing),18.9,0.0,9.7,0,see signoff_b0,12665
 b0 without change 1 (B0_CHANGES=change2),final (flow timing; sign-off command not run; proved equal to its RTL),11.7,0.0,11.1,0,not run,12541
 signoff_b0,final (first whole run of B0 at 343c34e with --record; SIGNOFF PASS),15.1,0.0,9.7,0,0,12665
+release_1_1 B0,final (release run on a clean clone of 3966bff; SIGNOFF PASS with --release),15.1,0.0,9.7,0,0,12665
