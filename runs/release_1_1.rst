@@ -36,6 +36,15 @@ them) and the goal of at most 12,800 um2 of cell area::
 The run took 97 minutes at ``-j 8`` while the A0 and A1 rebuilds and the
 fault run shared the machine.
 
+The project's own checks then ran in the clone on the same layout: the scan
+shift through all 16 chains (18,177 flops), the four-state reset check, the
+bound assertions with their controls, utilization and outline, SLVT share
+and spare cells passed. The clock check had given ``clk_core`` and ``hclk``
+at SS within 1.7 ps of A0's mean arrival (skew 78.3 ps, the known miss) when
+this record was written; its other corners were still running. The same
+layout, byte for byte, passed the mean check at every corner in the working
+build (``runs/signoff_b0.rst``).
+
 A0 and A1
 ---------
 
