@@ -28,15 +28,60 @@ $(REPORT_DIR)/paths_%.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/paths.tcl $(FLOW_SCR
 	  || { tail -20 $(REPORT_DIR)/paths_$*.log; echo "paths: $* failed, see $(REPORT_DIR)/paths_$*.log"; exit 1; }
 	@mv $@.partial $@
 
-# Hold buffers by the class of path they sit on, in the flow's own mode at FF, as repair saw them
-hold-buffers: $(REPORT_DIR)/hold_buffers.txt
-	$(PYTHON) scripts/hold_buffers.py --listing $<
+# Hold cells by the class of path they serve, in the flow's own mode at FF, as repair saw them.
+# HOLD_LAYOUT names a finished layout folder to count instead of the flow's own. It is read
+# as it stands and never rebuilt, so its listing is traced again on every call, as it is
+# with HOLD_ENV.
+HOLD_LAYOUT ?=
+# more settings of the timing session, such as the constraints that a layout's own flow read
+HOLD_ENV ?=
+HOLD_ARGS ?=
+hold_layout = $(or $(HOLD_LAYOUT),$(FLOW_BUILD))
+hold_inputs = $(if $(HOLD_LAYOUT),FORCE,$(REPORT_INPUTS) $(if $(HOLD_ENV),FORCE)) $(FLOW_SCRIPTS)/hold_buffers.tcl \
+  $(FLOW_SCRIPTS)/open_layout.tcl
 
-$(REPORT_DIR)/hold_buffers.txt: $(REPORT_INPUTS) $(FLOW_SCRIPTS)/hold_buffers.tcl $(FLOW_SCRIPTS)/open_layout.tcl
+hold-buffers: $(REPORT_DIR)/hold_cells.txt scripts/hold_buffers.py
+	$(PYTHON) scripts/hold_buffers.py --listing $< --final-def $(hold_layout)/final.def \
+	  --placed-def $(hold_layout)/place.def $(HOLD_ARGS)
+
+$(REPORT_DIR)/hold_cells.txt: $(hold_inputs)
+	@for file in final.odb final.def synth.v place.def; do \
+	  test -f $(hold_layout)/$$file || { echo "hold cells: FAIL: no $(hold_layout)/$$file"; exit 1; }; done
 	@mkdir -p $(REPORT_DIR)
-	@echo "hold buffers: tracing in the flow's own mode at FF"
-	@$(REPORT_ENV) REPORT_MODE=flow REPORT_LIBS="$(call report_libs,FF)" REPORT_FILE=$(CURDIR)/$@.partial \
-	  $(report_run) $(FLOW_SCRIPTS)/hold_buffers.tcl > $(REPORT_DIR)/hold_buffers.log 2>&1 \
-	  || { tail -20 $(REPORT_DIR)/hold_buffers.log; echo "hold buffers: failed, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
-	@grep "^hold buffers:" $(REPORT_DIR)/hold_buffers.log
+	@echo "hold cells: tracing $(hold_layout)/final.odb in the flow's own mode at FF"
+	@$(REPORT_ENV) STAGE_INPUT=$(abspath $(hold_layout)/final.odb) REPORT_SYNTH_NETLIST=$(abspath $(hold_layout)/synth.v) \
+	  $(HOLD_ENV) REPORT_MODE=flow REPORT_LIBS="$(call report_libs,FF)" REPORT_FILE=$(abspath $@).partial \
+	  $(report_run) $(FLOW_SCRIPTS)/hold_buffers.tcl > $(REPORT_DIR)/hold_cells.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/hold_cells.log; echo "hold cells: failed, see $(REPORT_DIR)/hold_cells.log"; exit 1; }
+	@grep "^hold cells:" $(REPORT_DIR)/hold_cells.log
 	@mv $@.partial $@
+
+# Port path slacks of the flow's own timing against the sign-off's, on one layout and
+# one sign-off run of it, with both corners loaded as in the stages from the tree on
+PORT_GAP_LAYOUT ?= $(FLOW_BUILD)/final.odb
+PORT_GAP_SIGNOFF ?= $(BUILD)/signoff/$(FLOW_DESIGN)
+PORT_GAP_SDC ?= $(FLOW_SDC)
+PORT_GAP_MODE ?= func
+# the hooks of the flow whose timing is compared; B0's read the constraints again once extracted
+PORT_GAP_HOOKS ?= $(PNR_REPORT_HOOKS)
+PORT_GAP_DIR ?= $(BUILD)/port_gap/$(basename $(notdir $(PORT_GAP_SDC)))
+# the fast views of the macros that the layout was built with, beside it
+PORT_GAP_KIT ?= $(dir $(PORT_GAP_LAYOUT))kit
+PORT_GAP_FAST_LIBS = $(call cell_libs,$(FLOW_LATE_VTS),FF) $(foreach macro,$(FLOW_MACROS),$(PORT_GAP_KIT)/$(macro)_fast.lib)
+
+.PHONY: port-gap
+port-gap: $(PORT_GAP_LAYOUT) $(FLOW_SCRIPTS)/port_gap.tcl $(filter $(PORT_GAP_KIT)/%,$(PORT_GAP_FAST_LIBS))
+	@mkdir -p $(PORT_GAP_DIR)
+	$(PYTHON) scripts/port_gap.py select --signoff $(PORT_GAP_SIGNOFF) --mode $(PORT_GAP_MODE) \
+	  --out $(PORT_GAP_DIR)/paths.txt
+	@echo "port gap: flow timing of $(PORT_GAP_LAYOUT) with $(PORT_GAP_SDC)"
+	@rm -f $(PORT_GAP_DIR)/flow_slacks.txt $(PORT_GAP_DIR)/flow.sdc
+	@$(REPORT_ENV) FLOW_HOOKS=$(CURDIR)/$(PORT_GAP_HOOKS) STAGE_INPUT=$(abspath $(PORT_GAP_LAYOUT)) LIB_FILES="$(FLOW_LATE_LIBS)" \
+	  FAST_LIB_FILES="$(PORT_GAP_FAST_LIBS)" SDC_FILE=$(abspath $(PORT_GAP_SDC)) PORT_GAP_MODE=$(PORT_GAP_MODE) \
+	  PORT_GAP_DIR=$(abspath $(PORT_GAP_DIR)) PORT_GAP_PATHS=$(abspath $(PORT_GAP_DIR))/paths.txt \
+	  PORT_GAP_RESULT=$(abspath $(PORT_GAP_DIR))/flow_slacks.txt \
+	  $(report_run) $(FLOW_SCRIPTS)/port_gap.tcl > $(PORT_GAP_DIR)/port_gap.log 2>&1 \
+	  || { tail -20 $(PORT_GAP_DIR)/port_gap.log; echo "port gap: failed, see $(PORT_GAP_DIR)/port_gap.log"; exit 1; }
+	@grep "^port gap:\|^port reference:" $(PORT_GAP_DIR)/port_gap.log
+	$(PYTHON) scripts/port_gap.py table --paths $(PORT_GAP_DIR)/paths.txt --flow $(PORT_GAP_DIR)/flow_slacks.txt \
+	  --sdc $(PORT_GAP_DIR)/flow.sdc --out $(PORT_GAP_DIR)/port_gap.rst
