@@ -16,17 +16,24 @@ B0_CLOCK_MAX_SKEW := 40
 # fill master's address branch after it, as A0 had it (+6 ps routed), because the
 # tag-change addresses reach its gate's enable and its registers in 12 to 15 levels of
 # logic
-B0_BRANCH_TARGETS := u_ingress.g_hold*.u_hold_gate.u_icg -28 u_missq.u_fill.u_address_gate.u_icg 15
+B0_BRANCH_TARGETS := u_ingress.g_hold*.u_hold_gate.u_icg -14 u_missq.u_fill.u_address_gate.u_icg 15
 B0_PAD_CELLS := BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 B0_BRANCH_BAND := 3
-# mean arrival of each clock at SS to keep (ps): A0's from its clock check, plus the gap
-# by which the stage's estimate came out later than the extracted layout with this tree,
-# 28 ps for clk_core (14 to 18 ps with the tree of a 30 ps bound) and 18 ps for hclk
+# a level that brings a branch further than this before its target is undone (ps)
+B0_BRANCH_REACH := 20
+# A0's mean arrivals by the project's clock check, which B0's are held to
 B0_CLOCK_MEANS := flow/a0_clock_means.txt
-B0_MEAN_ALLOWANCE_clk_core := 28
-B0_MEAN_ALLOWANCE_hclk := 18
-B0_MEAN_TARGETS = $(foreach clock,clk_core hclk,$(clock) \
-  $(shell awk '$$1 == "SS" && $$2 == "func" && $$3 == "$(clock)" { print $$4 + $(B0_MEAN_ALLOWANCE_$(clock)) }' $(B0_CLOCK_MEANS)))
+# mean arrival of each clock at SS to keep (ps): A0's, as the layout flow times it on
+# extracted wires, restored at the tree on estimates and again on global and detailed routes
+B0_FLOW_CLOCK_MEANS := flow/a0_flow_clock_means.txt
+B0_MEAN_TARGETS = $(shell awk '!/^\#/ { print $$1, $$2 }' $(B0_FLOW_CLOCK_MEANS))
+# band of clk_core's arrival at SS against its mean (ps, late, as the flow times it): the
+# ingress hold registers keep to its early end, the registers that launch outputs to its
+# late part, every other register may lie anywhere in it
+B0_CLOCK_BAND := -18 15 u_ingress.g_hold* -8 -2
+# slew at SS (ps) up to which the band may slow a clock cell: the sign-off allows 60 ps at
+# TT, and these trees' slews at SS run about 1.45 times those at TT
+B0_BAND_SLEW := 80
 # From the tree on, hold repair may use the kit's hold delay cells (HB1xp67 to HB4xp67),
 # which A0's list bars with the other thin cells: one of them at FF delays as much as two
 # or three buffers of the same area. The thin cells' names begin with A, HA, I, M, N, O and X.
@@ -35,26 +42,32 @@ B0_LATE_DONT_USE := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
 # hold delay cells for the port buffers of inputs that feed registers alone and of outputs
 # that a register drives alone, by delay
 B0_INPUT_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# hold slack (ps) that the port buffers aim at beyond the margin, for what routing takes,
-# and at outputs also for the flow's reference register, up to 12 ps after the mean at FF
-B0_INPUT_HOLD_EXTRA := 10
-B0_OUTPUT_HOLD_EXTRA := 22
+# hold slack (ps) that the input port buffers aim at beyond the margin: the most by which
+# placement estimates read the 20 worst input hold paths better than the sign-off does
+B0_INPUT_HOLD_EXTRA := 15
 # setup slack (ps) under which an input's port buffer takes its SLVT twin
 B0_INPUT_SETUP_AIM := 40
-B0_CTS_ENV = B0_BRANCH_TARGETS="$(B0_BRANCH_TARGETS)" B0_BRANCH_BAND=$(B0_BRANCH_BAND) B0_PAD_CELLS="$(B0_PAD_CELLS)" \
-  B0_MEAN_TARGETS="$(B0_MEAN_TARGETS)" B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" B0_INPUT_HOLD_EXTRA=$(B0_INPUT_HOLD_EXTRA) \
-  B0_OUTPUT_HOLD_EXTRA=$(B0_OUTPUT_HOLD_EXTRA) B0_INPUT_SETUP_AIM=$(B0_INPUT_SETUP_AIM) DONT_USE_CELLS="$(B0_LATE_DONT_USE)"
+B0_CTS_ENV = B0_BRANCH_TARGETS="$(B0_BRANCH_TARGETS)" B0_BRANCH_BAND=$(B0_BRANCH_BAND) B0_BRANCH_REACH=$(B0_BRANCH_REACH) B0_PAD_CELLS="$(B0_PAD_CELLS)" \
+  B0_INPUT_DELAY_CELLS="$(B0_INPUT_DELAY_CELLS)" B0_INPUT_HOLD_EXTRA=$(B0_INPUT_HOLD_EXTRA) \
+  B0_INPUT_SETUP_AIM=$(B0_INPUT_SETUP_AIM) B0_SCAN_BUCKET=$(B0_SCAN_BUCKET) DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV)
+# From the tree on, the port budgets count from each corner's own mean clock arrival
+B0_FLOW_SDC := constraints/dorsten_cbu_b0_flow.sdc
+B0_SDC_ENV = SDC_FILE=$(CURDIR)/$(B0_FLOW_SDC) B0_MEAN_TARGETS="$(B0_MEAN_TARGETS)" B0_CLOCK_BAND="$(B0_CLOCK_BAND)" B0_BAND_SLEW=$(B0_BAND_SLEW)
+# scan order: runs of one leaf in falling clock arrival, in steps of this many ps at SS, or
+# 0 for the leaf order alone
+B0_SCAN_BUCKET := 0
 # spare cells: 3.4% of the cell area at placement keeps 3% of B0's smaller final area
 B0_SPARE_SHARE := 0.034
 
 # The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
 B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" \
-  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl" \
-  CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)"' \
+  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
+    $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(FLOW_SDC) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_hooks.tcl \
+  CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV)' \
   SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
 
 .PHONY: b0 b0-picture b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
-  a0-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-views signoff-b0
+  a0-clock-means a0-flow-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-port-gap b0-views signoff-b0
 
 # Patched A1 sources and their bench in B0's folder
 b0-source:
@@ -99,6 +112,13 @@ b0-checks: b0
 	$(CLOCK_CHECK) --def $(B0_BUILD)/final.def --work $(B0_BUILD)/clocks --skew 40 --insertion 450 \
 	  --mean-reference $(B0_CLOCK_MEANS) --mean-tolerance 10
 
+# A0's mean arrivals as the layout flow times them, the targets of B0's tree
+a0-flow-clock-means: final
+	$(LATE_ENV) CLOCK_TREE_BUILT=1 STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/final.odb \
+	  CLOCK_MEANS_FILE=$(CURDIR)/$(B0_FLOW_CLOCK_MEANS) $(PNR_LATE_RUN) $(FLOW_SCRIPTS)/clock_means.tcl \
+	  > $(FLOW_BUILD)/clock_means.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_means.log; exit 1; }
+	@grep "^clock:" $(FLOW_BUILD)/clock_means.log
+
 # A0's mean arrivals, the reference of B0's clock check; skew and insertion are judged
 # by A0's own check, so they are not limited here
 a0-clock-means: final
@@ -123,9 +143,14 @@ b0-bench: b0-source
 	signoff run signoff/dorsten_cbu_b0.toml --only lock,design,bench -D b0=$(B0_BUILD) \
 	  -j $(THREADS) --out $(BUILD)/signoff/$(notdir $(B0_BUILD))_bench
 
-# Hold buffers by class and the worst paths of the final layout
+# Hold cells by class and the worst paths of the final layout, timed as B0's flow times them
 b0-reports: b0
-	@$(B0_MAKE) hold-buffers worst-paths
+	@$(B0_MAKE) hold-buffers worst-paths HOLD_ENV='$(B0_SDC_ENV)'
+
+# The flow's and the sign-off's slacks on the worst port paths of the final layout
+b0-port-gap: b0
+	@$(B0_MAKE) port-gap PORT_GAP_LAYOUT=$(B0_BUILD)/final.odb PORT_GAP_SIGNOFF=$(BUILD)/signoff/dorsten_cbu_b0 \
+	  PORT_GAP_SDC=$(B0_FLOW_SDC) PORT_GAP_HOOKS=tools/pnr_b0_hooks.tcl PORT_GAP_DIR=$(B0_BUILD)/port_gap
 
 # Hand-off views, with the abstract's pins held to A0's and the timing models compared
 # with A0's at every port

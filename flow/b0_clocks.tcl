@@ -149,10 +149,10 @@ proc tree_nets {clock} {
 # higher at a time, while its registers arrive after the target. A branch that then lies
 # more than the band before the target is slowed in small steps by giving the gate a
 # higher threshold voltage, and a branch that was not moved gets a pad buffer in front
-# of its gate instead. The gate keeps its
-# old place in the tree when no move brings it nearer the target, and leaf buffers that
-# drive nothing afterwards are removed.
-proc move_branch {gate clock target band pad_cells} {
+# of its gate instead. The gate keeps its old place in the tree when no move brings it
+# nearer the target or within the reach before it, and leaf buffers that drive nothing
+# afterwards are removed.
+proc move_branch {gate clock target band reach pad_cells} {
   set clock_pin [$gate findITerm CLK]
   set original_net [$clock_pin getNet]
   set original_master [$gate getMaster]
@@ -169,8 +169,9 @@ proc move_branch {gate clock target band pad_cells} {
     $clock_pin disconnect
     $clock_pin connect $parent
     set trial [branch_offset $gate $clock]
-    # a level that overshoots further than the last one fell short stays undone
-    if {$trial < $target - $band && abs($trial - $target) > abs($offset - $target)} {
+    # a level that overshoots by more than the reach, and further than the last one fell
+    # short, stays undone; within the reach, the band slows the branch back afterwards
+    if {$trial < $target - $reach && abs($trial - $target) > abs($offset - $target)} {
       $clock_pin disconnect
       $clock_pin connect $net
       break
@@ -240,7 +241,8 @@ proc move_branch {gate clock target band pad_cells} {
     }
   }
 
-  if {$pad eq "" && abs($offset - $target) >= abs($start - $target)} {
+  if {$pad eq "" && abs($offset - $target) >= abs($start - $target)
+      && ($offset < $target - $reach || $offset > $target + $band)} {
     $clock_pin disconnect
     $clock_pin connect $original_net
     $gate swapMaster $original_master
@@ -263,18 +265,34 @@ proc move_branch {gate clock target band pad_cells} {
     [$gate getName] $start $offset $levels [[$gate getMaster] getName] [expr {$pad eq "" ? "none" : $pad}]]
 }
 
+# Give a cell the next faster or slower flavour, if it has one, and return its old master
+proc swap_flavour {inst direction} {
+  set flavours {R L SL}
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavours $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stem[lindex $flavours $index]]
+  return $master
+}
+
 # Bring a clock's mean arrival to a target (ps at SS) by giving the buffers of the upper
-# levels of its tree, level by level from the root, their SLVT twins where the mean is
-# late, or their RVT twins where it is early. Every register lies below these levels, so
-# each level moves all of them by about the same time. The level that brings the mean
-# nearest the target is the last one changed.
-proc match_mean_arrival {clock target} {
+# levels of its tree, level by level from the root, a faster flavour where the mean is
+# late or a slower one where it is early. Every register lies below these levels, so
+# each level moves all of them by about the same time. A level is kept where it brings
+# the mean nearer the target, and the next level is tried either way. Placement estimates
+# are made again after each level unless the wires already have values.
+proc match_mean_arrival {clock target {estimate 1}} {
   set pins [register_clock_pins $clock]
   set mean [mean_arrival $pins]
   puts [format "clock: %s mean arrival %.1f ps, target %.1f ps" $clock $mean $target]
-  set twin [expr {$mean > $target ? "SL" : "R"}]
   set depths [tree_nets $clock]
   for {set level 0} {abs($mean - $target) > 2.0 && $level < 6} {incr level} {
+    set direction [expr {$mean > $target ? "faster" : "slower"}]
     set swapped {}
     dict for {net depth} $depths {
       if {$depth != $level} {
@@ -285,24 +303,27 @@ proc match_mean_arrival {clock target} {
         continue
       }
       set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_$twin name]} {
-        $inst swapMaster [[ord::get_db] findMaster $name]
+      set master [swap_flavour $inst $direction]
+      if {$master ne ""} {
         lappend swapped [list $inst $master]
       }
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     set trial [mean_arrival $pins]
     if {abs($trial - $target) > abs($mean - $target)} {
       foreach pair $swapped {
         lassign $pair inst master
-        $inst swapMaster $master
+        $inst swapMaster [[ord::get_db] findMaster $master]
       }
-      estimate_parasitics -placement
-      break
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      continue
     }
     set mean $trial
-    puts [format "clock: level %d, %d buffers in %sVT, mean arrival %.1f ps" $level [llength $swapped] $twin $mean]
+    puts [format "clock: level %d, %d buffers %s, mean arrival %.1f ps" $level [llength $swapped] $direction $mean]
   }
 }
 

@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/b0_clocks.tcl
 source $::env(FLOW_DIR)/b0_ports.tcl
+source $::env(FLOW_DIR)/b0_band.tcl
+source $::env(FLOW_DIR)/b0_scan.tcl
 
 # Move each clock gate to the centre of its registers
 puts "clock: [centre_clock_gates] clock gates moved to the centre of their registers"
@@ -34,31 +36,40 @@ report_branch_arrivals clk_core
 
 # Bring the ingress hold branches ahead of the mean arrival, so that the device inputs
 # that they capture need few hold buffers, and hold the fill master's address branch back
-# to where A0 had it. The tree is not evened out afterwards, as that would undo it.
+# to where A0 had it. The band below keeps them where they are.
 foreach {pattern target} $::env(B0_BRANCH_TARGETS) {
   foreach gate [gates_of_registers $pattern] {
-    move_branch $gate clk_core $target $::env(B0_BRANCH_BAND) $::env(B0_PAD_CELLS)
+    move_branch $gate clk_core $target $::env(B0_BRANCH_BAND) $::env(B0_BRANCH_REACH) $::env(B0_PAD_CELLS)
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Keep the mean arrivals of A0, which the SoC's timing of the port budgets counts from
+# Keep the mean arrivals of A0, which the SoC's timing of the port budgets counts from,
+# and bring clk_core into its band
 foreach {clock target} $::env(B0_MEAN_TARGETS) {
   match_mean_arrival $clock $target
 }
+even_clock_band clk_core {*}$::env(B0_CLOCK_BAND) [dict get $::env(B0_MEAN_TARGETS) clk_core]
 report_branch_arrivals clk_core
 
-# Scan chains in the order of the tree's leaves
+# Scan chains in the order of the tree's leaves, and those leaves by falling arrival
+# where asked
 reorder_chains_by_leaf
+if {$::env(B0_SCAN_BUCKET) > 0} {
+  order_chains_by_arrival $::env(B0_SCAN_BUCKET)
+}
 
-# Delay cells in the port buffers of inputs whose registers miss hold, and of outputs
-# whose registers launch too early for their hold budget
+# Read the constraints again, so that the port budgets count from the finished tree
+read_constraints_on_wires
+
+# Delay cells in the port buffers of inputs whose registers miss hold. Output ports keep
+# their buffers, and hold repair puts any delay that they need ahead of them.
 delay_input_buffers $::env(B0_INPUT_DELAY_CELLS) $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
-delay_output_buffers $::env(B0_INPUT_DELAY_CELLS) $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
 
-# Faster port buffers on the inputs of long paths
+# Faster port buffers on the inputs of long paths, and on every output
 speed_input_buffers $::env(B0_INPUT_SETUP_AIM)
+speed_output_buffers L
 
 # Slew and load, then setup at the slow corner and hold at the fast one
 repair_design -slew_margin 10 -cap_margin 10

@@ -88,67 +88,6 @@ proc delay_input_buffers {cells hold_margin setup_margin} {
   puts "hold: $changed of $ports port buffers that feed registers alone take a hold delay cell"
 }
 
-# Give each output port's own buffer a hold delay cell where a register drives the port
-# through inverters and buffers alone and the port misses hold: the smallest of the cells
-# that meets the hold margin and the allowance (B0_OUTPUT_HOLD_EXTRA) at the port and
-# keeps the setup margin. The output budgets count from the mean clock arrival, which the
-# flow's sessions take from one register that may lie up to 12 ps after the mean at FF,
-# so the allowance covers that as well as routing.
-proc delay_output_buffers {cells hold_margin setup_margin} {
-  set hold_aim [expr {$hold_margin + $::env(B0_OUTPUT_HOLD_EXTRA)}]
-  set block [ord::get_db_block]
-  set changed 0
-  set ports 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set buffer [$driver getInst]
-    if {[llength [$net getITerms]] != 1} {
-      continue
-    }
-    # a register behind inverters and buffers alone, as scan flops give only QN
-    set source [net_driver [[$buffer findITerm A] getNet]]
-    while {$source ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$source getInst] getMaster] getName]]} {
-      set source [net_driver [[[$source getInst] findITerm A] getNet]]
-    }
-    if {$source eq "NULL" || ![regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} {
-      continue
-    }
-    incr ports
-    set port [get_ports [$bterm getName]]
-    if {[get_property $port slack_min] >= $hold_aim} {
-      continue
-    }
-    set original [$buffer getMaster]
-    $buffer setDoNotTouch 0
-    set chosen ""
-    foreach cell $cells {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
-      if {[get_property $port slack_max] < $setup_margin} {
-        break
-      }
-      set chosen $cell
-      if {[get_property $port slack_min] >= $hold_aim} {
-        break
-      }
-    }
-    if {$chosen eq ""} {
-      $buffer swapMaster $original
-    } else {
-      $buffer swapMaster [[ord::get_db] findMaster $chosen]
-      incr changed
-    }
-    $buffer setDoNotTouch 1
-  }
-  puts "hold: $changed of $ports output port buffers driven by a register take a hold delay cell"
-}
-
 # Give the port buffer of each input whose paths miss the setup aim its SLVT twin. The
 # memory-side tag-change addresses, for one, reach registers and a clock gate's enable
 # through 12 to 15 levels of logic from a 365 ps input budget.
@@ -178,4 +117,33 @@ proc speed_input_buffers {setup_aim} {
     incr changed
   }
   puts "setup: $changed input port buffers on paths under $setup_aim ps of setup slack take their SLVT twin"
+}
+
+# Give each output's port buffer a faster flavour of the same cell, so that its transition
+# at the port stays within A0's whatever slew the logic ahead of it gives
+proc speed_output_buffers {flavour} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![regsub {^(BUF.*_ASAP7_75t_)(R|L|SL)$} [[$buffer getMaster] getName] "\\1$flavour" twin]} {
+      continue
+    }
+    if {$twin eq [[$buffer getMaster] getName]} {
+      continue
+    }
+    $buffer setDoNotTouch 0
+    $buffer swapMaster [[ord::get_db] findMaster $twin]
+    $buffer setDoNotTouch 1
+    incr changed
+  }
+  puts "ports: $changed output port buffers take their ${flavour}VT twin"
 }
