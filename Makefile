@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all ci test-model signoff-ci signoff-early signoff signoff-a0 signoff-a1 readme-picture clean
+.PHONY: all ci test-model signoff-ci signoff-early signoff signoff-a0 signoff-a1 a1-faults readme-picture clean
 
 all: ci
 
@@ -57,13 +57,18 @@ signoff-a0: final
 	$(MAKE) lane-checks
 	$(MAKE) layout-checks
 
-# revision A1, judged against its resynthesized RTL and compared with A0's layout
-signoff-a1: a1 a1-synth
+# revision A1, judged against its resynthesized RTL and compared with A0's layout; its
+# planted faults patch the A1 copy that a1-source writes
+signoff-a1: a1-source a1 a1-synth
 	signoff run signoff/dorsten_cbu_a1.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) a1-equivalence A1_NETLIST=$(A1_FLOW_BUILD)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(A1_FLOW_BUILD)/final.v SIM_CHECKS_BUILD=$(BUILD)/simchecks_a1
 	$(MAKE) lane-checks LANE_TREE=$(A1_BUILD)/src LANE_BUILD=$(BUILD)/lane_checks_a1
 	$(MAKE) check-slvt check-spares check-clocks FINAL_DEF=$(A1_FLOW_BUILD)/final.def
+
+# A1's planted faults alone
+a1-faults: a1-source
+	signoff run signoff/dorsten_cbu_a1.toml --only faults -j $(THREADS) --out $(BUILD)/signoff/a1_faults
 
 # the README's layout picture, from the final layout's picture
 readme-picture: picture
