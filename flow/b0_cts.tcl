@@ -7,8 +7,10 @@ source $::env(FLOW_DIR)/b0_ports.tcl
 source $::env(FLOW_DIR)/b0_band.tcl
 source $::env(FLOW_DIR)/b0_scan.tcl
 
-# Move each clock gate to the centre of its registers
+# Move each clock gate to the centre of its registers, and each output's port buffer to
+# its pin
 puts "clock: [centre_clock_gates] clock gates moved to the centre of their registers"
+place_output_buffers_at_pins
 detailed_placement
 
 # Estimate clock wires on M5, whose resistance the upper tree sees

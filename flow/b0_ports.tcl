@@ -147,3 +147,45 @@ proc speed_output_buffers {flavour} {
   }
   puts "ports: $changed output port buffers take their ${flavour}VT twin"
 }
+
+# Move each output's port buffer to the row site nearest its pin. The placer left some of
+# them 7 um in, where the wire to the pin slows the port's transition at large loads.
+# A0's port buffers were fed by a hold buffer beside them; B0's are fed by the logic's own
+# inverter, up to 10 um away, whose slow edge slows the port at small loads.
+proc place_output_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  set drivers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set box [$buffer getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr moved
+
+    # an inverter or buffer that drives the port buffer alone goes with it, so that the
+    # port buffer's input keeps a sharp edge
+    set source [net_driver [[$buffer findITerm A] getNet]]
+    if {$source ne "NULL" && [regexp {^(INV|BUF)} [[[$source getInst] getMaster] getName]]
+        && [llength [[$source getNet] getITerms]] == 2} {
+      [$source getInst] setLocation $x $y
+      incr drivers
+    }
+  }
+  puts "ports: $moved output port buffers moved to their pins, with $drivers inverters and buffers that drive them alone"
+}
