@@ -297,3 +297,61 @@ the same way before any of its layout work. Rows 24 to 28 are its findings.
        and a third of the tree-caused buffers, with margin for the spread
        between layouts.
      - Sign-off goal ``cell_area_um2`` in B0's whole run
+   * - 29
+     - B0's first drop made the port buffers of 132 memory-side outputs into
+       hold delay cells. Their tables stop at the cell's own 23 fF limit,
+       where the rise transition at SS is 522 ps against A0's 178 ps, and
+       A0's tables reach 92 fF. An SoC that put more than 23 fF on those
+       ports would break a limit that A0's views allowed.
+     - serious
+     - Every output keeps a ``BUFx2`` port buffer, A0's cell, in its LVT
+       flavour; any delay for hold sits ahead of it; the registers that
+       launch outputs are kept out of the early part of the clock band.
+       Output transitions are compared with A0's at every point of every
+       model, within 10%.
+     - ``make b0-views``, whose transition check was seen failing on the
+       first drop's views (``runs/b0_views_drop2.rst``)
+   * - 30
+     - The flow's sessions load SS and FF together, and the port budgets
+       counted from one register picked as nearest the mean at both corners
+       while the constraints were read, before the stage's wires had any
+       values. That register lay 5 ps before to 12 ps after the FF mean
+       once extracted, and moved up to 1,300 hold buffers between the input
+       and output classes.
+     - serious
+     - B0's flow reads ``constraints/dorsten_cbu_b0_flow.sdc``: each side of
+       a port delay counts from the mean of the corner where it binds, and
+       the constraints are read again once the wires have values. The
+       flow's allowances are set from the measured gap between its slacks
+       and the sign-off's.
+     - Port-path gap table (``runs/port_gap.rst``)
+   * - 31
+     - The first drop's tree was not evened out after the ingress branches
+       moved: 78.3 ps of skew at SS. The tracker's ``burst_q`` registers
+       arrived 35 ps after the mean once routed, 12 ps later than the tree
+       stage's estimate, because each entry's 107 registers spread over
+       150 to 200 um and its gated branch's nets routed up to 38% longer
+       than their bounding box.
+     - serious
+     - One band of arrival for every clock pin, evened out by the flavours
+       of the clock cells at the tree on estimates, on global routes and
+       again on the extracted wires, which keep footprints and wires.
+     - Own clock check on B0 (``runs/b0_drop2_layout.rst``)
+   * - 32
+     - The tree stage restored the mean arrival against a 28 ps gap between
+       its estimate and the extracted layout measured on an earlier trial,
+       which holds only while the tree stays that trial's.
+     - minor
+     - The target is A0's mean as the flow's own timing measures it on A0's
+       extracted layout (``flow/a0_flow_clock_means.txt``), and it is
+       restored again on B0's extracted wires in the same build.
+     - Own clock check against A0's means (``make b0-checks``)
+   * - 33
+     - Hold buffers were counted by cell name. The first drop's port
+       buffers made into delay cells counted as no buffer, so moving delay
+       into port buffers met the class targets without removing any.
+     - serious
+     - Every cell that serves hold counts in its class, whatever its name
+       or stage, and the count fails on a cell that no rule decides.
+     - ``make hold-buffers``, seen failing with the port-buffer rule off
+       (``runs/hold_cells.rst``)

@@ -14,13 +14,15 @@ the candidate's views folder, and the list of moved ports to
 ``doc/port_timing_changes.rst`` for the integration notes from the last
 comparison.
 
-This record gives the checks' results on the first B0 drop, whose views are
-those of *Hand-off views of B0 against A0*::
+This record gives the checks' results on both B0 drops. The first drop's
+views are those of *Hand-off views of B0 against A0*::
 
   make compare-views VIEWS_CANDIDATE=build/b0_drop1/views \
     VIEWS_REFERENCE=build/dorsten_cbu/views VIEWS_REPORTS=build/h_views/drop1
 
-The second drop has not been compared yet.
+The second drop's were written and compared by ``make b0-views`` at
+``dd3520d`` (trial 11 of ``runs/b0_drop2_layout.rst``); its results come
+after the first drop's.
 
 Port budgets
 ------------
@@ -245,3 +247,110 @@ Not checked
 * The outputs' lower ``max_capacitance`` is reported, not judged. A load over
   23.04 fF on those 132 ports is legal with A0's views and a violation with
   B0's.
+
+Results of the second drop
+--------------------------
+
+``make b0-views`` on the second drop passed the abstract's comparison (``PASS:
+macro, outline and every pin agree exactly``) and the budget check at every
+corner, and failed the transition check at small loads only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Transition points over A0's by more than 10%
+     - Ports
+     - Largest load among them
+     - Largest excess
+     - Points inside both tables
+   * - SS
+     - 35
+     - 8
+     - 0.93 fF
+     - 2.5 ps
+     - 2
+   * - TT
+     - 67
+     - 17
+     - 0.93 fF
+     - 2.1 ps
+     - 7
+   * - FF
+     - 146
+     - 39
+     - 1.44 fF
+     - 2.4 ps
+     - 13
+
+No output is over by more than 10% at any load above 1.44 fF. The largest
+change of an output transition at any point is a fall, of 198.9 ps at SS
+(``mem0_araddr[4]`` at 92.16 fF).
+Most of the points over lie below the first index of one of the two tables,
+where the check extrapolates that table in a straight line; the points
+inside both tables are those of ``memfill_arid`` and ``memfill_rready``, by
+at most 1.6 ps (+23%) at 0.93 fF and less. Trial 9, whose port buffers stood
+up to 7 um from their pins, failed at 38 outputs at FF by up to 79.6 ps at
+92.16 fF, and trial 10, whose port buffers moved to their pins without their
+feeding inverters, failed at 225 outputs at FF at loads up to 1.44 fF by up
+to 6.1 ps. The transition target stays open (``signoff/pending``).
+
+Worst budget margins of the second drop, with A0's in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - +14.1 (+36.1), ``memtag_addr[42]``
+     - +158.3 (+169.1)
+     - +221.2 (+233.0)
+   * - Input hold
+     - +61.9 (+50.7)
+     - +41.2 (+29.8)
+     - +24.7 (+17.2), ``dev0_awaddr[24]``
+   * - Smallest clock-to-output
+     - +74.6 (+77.7)
+     - +45.7 (+51.3)
+     - +28.4 (+34.4), ``mem0_awsize[0]``
+
+Largest changes against A0 at the constraints' load and input transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - SS
+     - TT
+     - FF
+   * - Clock to output (largest, rise)
+     - -185.6 ps (``mem0_arlen[7]``)
+     - -116.0 ps
+     - -77.0 ps
+   * - Clock to output (smallest, rise)
+     - -191.4 ps (``mem0_arlen[7]``)
+     - -120.6 ps
+     - -81.4 ps
+   * - Input setup (rise)
+     - +142.8 ps (``memfill_rdata[127]``)
+     - +91.9 ps
+     - -72.6 ps
+   * - Input hold (rise)
+     - -113.1 ps (``dev3_awuser[10]``)
+     - -84.2 ps
+     - -65.6 ps
+   * - Ports moved by more than 10 ps
+     - 2,499
+     - 1,994
+     - 1,428
+
+The clock-to-output delays of the memory-side outputs fell because A0's fed
+their port buffers through hold buffers, which B0's outputs do not need. The
+input constraints moved with the delay cells in the input port buffers. The
+ports that moved by more than 10 ps at any corner, 2,512 in 216 buses and
+single ports, are listed in ``doc/port_timing_changes.rst``, generated from
+this comparison.
+

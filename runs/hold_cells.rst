@@ -291,5 +291,74 @@ What was not checked
 * A plain buffer is taken as hold repair's or another repair's by the name
   that the layout tool gives it. Inverter pairs and synthesized cells
   resized to a slower buffer are not looked for.
-* B0's second drop was being built while this count was made and was not
-  counted.
+* Which stage placed a cell is not part of the count.
+
+Second drop
+-----------
+
+B0's second drop (``make b0`` at ``dd3520d``, trial 11 of
+``runs/b0_drop2_layout.rst``) was counted the same way, with the constraints
+that its flow reads::
+
+  make b0-reports
+
+Its flow keeps the hold delay cells away from slew and setup repair, so
+every delay cell in it is one that hold repair or the input port buffers
+placed. The figures are the count's own, at FF in the flow's mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A0
+     - First drop
+     - Second drop
+     - Target
+   * - Scan hops across leaves
+     - 652
+     - 1,307
+     - 1,141
+     - at most 652 (missed)
+   * - Functional paths across gated branches
+     - 201
+     - 946
+     - 641
+     - at most 201 (missed)
+   * - Functional paths within one branch
+     - 0
+     - 41
+     - 2
+     -
+   * - Input ports
+     - 7,559
+     - 4,459
+     - 4,632 (1,916 port buffers)
+     - at most 1,890 (missed)
+   * - Paths to outputs
+     - 84
+     - 137
+     - 0
+     - at most 84
+   * - Macro pins
+     - 179
+     - 185
+     - 117
+     -
+   * - All
+     - 8,675
+     - 7,092
+     - 6,533
+     -
+
+The same count on the trial layouts of ``runs/b0_drop2_layout.rst`` moved by
+several hundred cells between layouts of one configuration: 5,795 to 7,169
+in all, 962 to 1,501 on scan hops across leaves.
+
+At the tree stage, 1,916 of the 1,919 input bits that feed registers alone
+still missed the hold aim without delay, with the ingress registers 9.1 ps before the mean at SS on average (14.6 ps
+before it to 1.1 ps after it) and the rest of the tree held inside the band, and their
+port buffers became delay cells. The input class therefore cannot fall below
+1,916 while each delayed bit counts at least once. No output needs a
+hold cell: the outputs' port buffers stay ``BUFx2``, and the flow's output
+hold now counts from the FF mean with the measured credit.
+

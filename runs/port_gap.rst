@@ -586,3 +586,54 @@ Layout ``build/b0_drop1/final.odb``, mode ``func``, flow constraints ``constrain
    output setup SS, ``u_ingress.u_arbiter.pick_sel[9]$_DFF_P_/QN``, ``dev0_awready``, 215.0, 162.9, -52.1, 185.6, -29.4, 
    output setup SS, ``u_missq.u_fill.ar_id$_DFFE_PP_/QN``, ``memfill_arid``, 233.1, 175.5, -57.6, 227.1, -6.0, 
    output setup SS, ``u_egress.g_channel[0].head_req[26]$_DFF_P_/QN``, ``mem0_arlen[5]``, 239.2, 169.8, -69.4, 199.6, -39.5, 
+
+Second drop
+-----------
+
+B0's flow now reads the constraints again once a stage's wires have values
+(``tools/pnr_b0_hooks.tcl``), so the session here does the same when it is
+given B0's hooks (``PORT_GAP_HOOKS=tools/pnr_b0_hooks.tcl``): its reference
+register is picked on the extracted wires. The allowances of the second
+drop were set from the gap on trial 3 of ``runs/b0_drop2_layout.rst``,
+against a sign-off run of that layout limited to ``corners``,
+``parasitics``, ``slack`` and ``clocks`` (``--only``, its own ``--out``;
+the first three passed, the clocks item was stopped before it ended)::
+
+  make port-gap PORT_GAP_LAYOUT=build/b0/final.odb \
+    PORT_GAP_SIGNOFF=build/signoff/b0_t3_timing \
+    PORT_GAP_SDC=constraints/dorsten_cbu_b0_flow.sdc \
+    PORT_GAP_HOOKS=tools/pnr_b0_hooks.tcl PORT_GAP_DIR=build/exp/gap_t3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set (20 paths each)
+     - Extracted wires, mean (range)
+     - Placement estimates, mean (range)
+   * - Input hold, FF
+     - -0.1 (-1.2 to +1.1)
+     - +6.0 (+0.3 to +14.5)
+   * - Input setup, SS
+     - -2.6 (-7.1 to -1.3)
+     - -8.3 (-16.1 to +5.1)
+   * - Output hold, FF
+     - -21.5 (-22.2 to -20.6)
+     - -17.2 (-18.6 to -13.4)
+   * - Output setup, SS
+     - -46.0 (-63.5 to -38.4)
+     - -52.8 (-97.9 to +5.4)
+
+The flow's allowances come from this table and are never smaller than the
+gap that they cover:
+
+* The flow's own mode takes the inputs' earliest arrival 2 ps before the
+  sign-off's 0, in place of the block's 10 ps: on extracted wires the flow
+  read input hold at most 1.1 ps better than the sign-off.
+* The tree stage's input port buffers aim 15 ps past the hold margin: on
+  placement estimates the flow read input hold up to 14.5 ps better.
+* The flow's mode gives 13 ps of output hold back: it read every output hold
+  path 13.4 to 22.2 ps worse than the sign-off, on either kind of wire, because
+  it takes the late clock arrival at the reference register for an output's
+  hold check, as the first drop's table showed. The first drop's outputs
+  instead aimed 22 ps past the margin.
+* Setup needs no allowance: the flow reads both kinds of setup path worse.

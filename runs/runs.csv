@@ -43,3 +43,13 @@ b0 trial 19 (hclk mean held to A0's; the layout signed off),final (flow timing),
 b0 without change 1 (B0_CHANGES=change2),final (flow timing; sign-off command not run; proved equal to its RTL),11.7,0.0,11.1,0,not run,12541
 signoff_b0,final (first whole run of B0 at 343c34e with --record; SIGNOFF PASS),15.1,0.0,9.7,0,0,12665
 release_1_1 B0,final (release run on a clean clone of 3966bff; SIGNOFF PASS with --release),15.1,0.0,9.7,0,0,12665
+b0 drop 2 trial 3 (band -20 to +18 ps; allowances from the first drop's gap),final (flow timing; own skew 40.3 ps at SS),8.1,0.0,5.8,0,not run,
+b0 drop 2 trial 3b (band -24 to +14 ps),final (flow timing; the band was not reached),,,,,not run,
+b0 drop 2 trial 4 (outputs' registers out of the band's early part),final (flow timing; output credit of the wrong sign),16.6,0.0,9.2,0,not run,
+b0 drop 2 trial 5 (credit mended; band -19 to +17 ps),final (flow timing; own skew 36.1 ps),,,,,not run,
+b0 drop 2 trial 6 (allowances from the second drop's gap),final (flow timing; own skew 34.3 ps; clock slew 103.9 ps at SS),20.7,0.0,5.3,0,not run,
+b0 drop 2 trial 7 (band swaps held to 60 ps of slew),final (flow timing; own skew 40.9 ps),15.3,0.0,6.3,0,not run,
+b0 drop 2 trial 8 (slew to 80 ps; band from the mean target),final (flow timing; own skew 39.9 ps),20.0,0.0,8.1,0,not run,
+b0 drop 2 trial 9 (band -18 to +15 ps),final (flow timing; own skew 36.3 ps; views over at 92 fF),16.4,0.0,5.8,0,not run,
+b0 drop 2 trial 10 (output port buffers at their pins),final (flow timing; own skew 33.7 ps; views over at small loads),12.2,0.0,10.9,0,not run,
+b0 drop 2 trial 11 (the cells that feed them moved along; the second drop),final (flow timing; own skew 32.8 ps at SS),12.9,0.0,13.5,0,see signoff_b0_drop2,
