@@ -134,8 +134,39 @@ Trials
        away, whose slow edge slows the port at small loads
    * - 11
      - the inverter or buffer that feeds a port buffer alone moves with it
-     - the layout signed off (below)
+     - own check at SS: skew 32.8 ps, mean -4.1 ps, slew 66.5 ps; hold cells
+       6,533, none on outputs; views over A0's transition by at most 2.5 ps
+       at 1.44 fF and less; SIGNOFF PASS in its whole run
+       (``runs/signoff_b0_drop2.rst``): the second drop
    * - 9b
      - band -18 to +16 ps, in a folder of its own
      - stopped at the routed repair once trial 9 had passed, to free the
        cores for the sign-off run
+
+What the trials show
+--------------------
+
+The band holds the skew: trials 5, 6, 9, 10 and 11 read 32.8 to 36.3 ps at
+SS by the own check, against 78.3 ps in the first drop; trials 7 and 8, with
+a slew limit that held the band back or a wider band, read 40.9 and
+39.9 ps. The mean stayed within 10 ps of A0's in every trial (-8.5 to
++2.3 ps). Restoring the mean before the band, on extracted wires only, and
+counting the band from the mean target kept both in hand. The slew limit on the band's swaps matters: without one a leaf
+slowed to RVT reached 103.9 ps at SS (trial 6), and with the tree builder's
+60 ps the band could not slow the early ingress leaves (trial 7).
+
+The hold cells moved by several hundred between trials of one configuration
+(5,795 to 7,169 in all, 962 to 1,501 on scan hops), more than any of the
+changes that aimed at them, so no trial beat A0's counts on scan hops or
+gated branches. The outputs need no hold cell once the flow's output hold
+counts from the FF mean with the measured credit.
+
+What was not checked
+--------------------
+
+* Trials 3b and 9b were stopped before their final figures.
+* The sign-off command ran only on trial 11, and a partial run (``corners``,
+  ``parasitics``, ``slack``) on trial 3, whose ``clocks`` item was stopped.
+* The own check ran at SS in ``func`` alone on the trials; all corners and
+  both modes ran only on trials 3 and 11.
+

@@ -53,3 +53,4 @@ b0 drop 2 trial 8 (slew to 80 ps; band from the mean target),final (flow timing;
 b0 drop 2 trial 9 (band -18 to +15 ps),final (flow timing; own skew 36.3 ps; views over at 92 fF),16.4,0.0,5.8,0,not run,
 b0 drop 2 trial 10 (output port buffers at their pins),final (flow timing; own skew 33.7 ps; views over at small loads),12.2,0.0,10.9,0,not run,
 b0 drop 2 trial 11 (the cells that feed them moved along; the second drop),final (flow timing; own skew 32.8 ps at SS),12.9,0.0,13.5,0,see signoff_b0_drop2,
+signoff_b0_drop2,final (whole run of the second drop at dd3520d with --record; SIGNOFF PASS),9.9,0.0,12.9,0,0,12706

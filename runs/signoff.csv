@@ -46,16 +46,16 @@ dorsten_cbu_b0,bench_one_bank_latency_cycles,7
 dorsten_cbu_b0,bench_steady_end_ns,1831.2
 dorsten_cbu_b0,bench_steady_start_ns,926.7
 dorsten_cbu_b0,bench_tracker_depth,40
-dorsten_cbu_b0,cell_area_um2,12665.1
+dorsten_cbu_b0,cell_area_um2,12706.1
 dorsten_cbu_b0,core_area_um2,34163.4
 dorsten_cbu_b0,die_area_um2,37339.3
 dorsten_cbu_b0,excepted_endpoints,1604
 dorsten_cbu_b0,exceptions,12
-dorsten_cbu_b0,hold_slack_ns,0.009739
+dorsten_cbu_b0,hold_slack_ns,0.012941
 dorsten_cbu_b0,max_delays_ns,0.909
 dorsten_cbu_b0,period_ns,0.909
-dorsten_cbu_b0,power_mw,72.9205
-dorsten_cbu_b0,setup_slack_ns,0.015142
+dorsten_cbu_b0,power_mw,73.0166
+dorsten_cbu_b0,setup_slack_ns,0.009855
 dorsten_cbu_b0,synth_cells,57332
 dorsten_cbu_b0,timed_endpoints,76155
-dorsten_cbu_b0,wire_length_um,1.05358e+06
+dorsten_cbu_b0,wire_length_um,1.04986e+06
