@@ -147,24 +147,29 @@ without the change of the revocation order.
 
 The clock as the SoC sees it stays A0's: the mean arrival of ``clk_core``
 and of ``hclk`` at the registers, which the port budgets count from, lies
-within 10 ps of A0's at SS, TT and FF (``clk_core`` 1.3 to 2.0 ps earlier, ``hclk`` 1.7 to 5.6 ps earlier). Inside the block the
-ingress hold registers, which capture the device ports, are clocked about
-20 ps before the mean at SS and 12 ps before it at FF, and the port buffers
-of those inputs are hold delay cells. An input's hold at the block's pins is
-therefore met inside the block with more margin than in A0, and an input's
-setup has correspondingly less, within a setup budget of about 320 ps at SS.
-The clock skew inside the block is larger than A0's (78.3 ps at SS against 45.9 ps), and the latest registers arrive 6 ps later than A0's latest, which
-the SoC does not see at the pins.
+within 10 ps of A0's at SS, TT and FF. Inside the block every clock pin of
+``clk_core`` lies in one band of under 40 ps at SS, and the ingress hold
+registers, which capture the device ports, are clocked at its early end,
+about 9 ps before the mean at SS. Their port buffers are hold delay cells, so
+an input's hold at the block's pins is met inside the block with more margin
+than in A0 and its setup with less.
 
-B0's LEF pins equal A0's exactly. Its timing models differ from A0's at the
-ports where the port buffers became hold delay cells: the input hold
-constraints fall by up to 127 ps at SS and the setup constraints rise by the
-same delay, and the 132 memory-side outputs whose port buffer is a hold
-delay cell drive more weakly. Keep the load on every output at the
-constraints' 4 fF or less: at 92 fF such an output's rise transition at SS
-is 2.07 ns, against 0.70 ns in A0. The models' largest clock insertion is 28
-to 34 ps later than A0's. The comparison is in the run records
-(``runs/b0_views.rst``).
+Every output is driven by a ``BUFx2`` port buffer, A0's cell, in a faster
+flavour, placed at its pin. B0's LEF pins equal A0's exactly, and its timing
+models keep within the port budgets at every port and corner. The models'
+output transitions are within 10% of A0's at every load above 1.44 fF; below
+it a few outputs are up to 2.5 ps slower (``runs/b0_views_drop2.rst``). No
+load limit beyond A0's applies to the outputs.
+
+The timing of many ports moves against A0's views, and the SoC must time
+those paths again with B0's views. At SS the memory-side outputs' clock to
+output falls by up to 191 ps, because A0 fed their port buffers through hold
+buffers; the input setup constraints rise by up to 143 ps and the hold
+constraints fall by up to 113 ps, with the delay cells in the input port
+buffers. The ports that moved by more than 10 ps at any corner are listed
+below.
+
+.. include:: port_timing_changes.rst
 
 The scan chains keep their ports and lengths but not their order of flops,
 so the test program needs B0's own scan description.

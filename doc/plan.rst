@@ -553,6 +553,204 @@ of one netlist. The input-port class is held to a quarter of A0's 7,559
 buffers (1,890), counted by class on the final layout with ``make
 b0-reports``.
 
+Revision B0, second drop
+------------------------
+
+The second drop keeps the first drop's RTL, netlist, pins, pin order,
+outline, macros and mean clock arrival, and the same limits. It changes how
+the tree is evened out, how the flow counts the port budgets, and what drives
+the outputs. ``make b0`` builds it; the first drop stays buildable from
+release 1.1's commit (``3966bff``).
+
+What was wrong with the first drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 132 memory-side outputs had hold delay cells as port buffers. Their timing
+  tables stop at that cell's 23 fF limit, where the rise transition at SS is
+  522 ps against A0's 178 ps, while A0's tables reach 92 fF.
+* The flow counted the port budgets from one register picked, as the
+  constraints were read, before the stage's wires had values. Once
+  extracted, that register lay from 5 ps before to 12 ps after the FF mean.
+* The tree was not evened out after the ingress branches moved. The skew at
+  SS was 78.3 ps: the ingress registers spread from 43.7 ps before the mean
+  to 1.7 ps after it, and the tracker's ``burst_q`` registers reached 35 ps
+  after it. Each tracker entry's 107 ``burst_q`` registers spread over 150
+  to 200 um, and the routed nets of its gated branch run up to 38% longer
+  than their bounding box, mostly on M6, so extraction put them 11.8 ps later
+  than the tree stage's estimate did.
+* The tree stage restored the mean against a 28 ps gap between its estimate
+  and extraction measured on an earlier trial.
+
+Clock band
+~~~~~~~~~~
+
+Every clock pin of ``clk_core`` is held to one band of arrival at SS. The
+band is set in the flow's late arrivals (``B0_CLOCK_BAND``), 33 ps wide from
+18 ps before A0's mean to 15 ps after it. The own check, which reads the
+extracted wires without derates in a timer of its own, measured 36.3 ps on
+the layout of this band against the plan's 40 ps; bands of 36 and 38 ps came
+out at 39.9 and 40.3 ps. Within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Place in the band (flow's late arrival at SS against the mean)
+     - Why
+   * - Ingress hold registers (8 gates)
+     - -18 to -8 ps
+     - they capture the device inputs, whose hold is at the port
+   * - Registers that drive an output through buffers and inverters
+     - -2 to +15 ps
+     - an output's hold counts from its launching register's clock
+   * - Every other register
+     - -18 to +15 ps
+     -
+
+The ingress gates are hung one level of the tree higher, as in the first
+drop, and a level that overshoots by up to 20 ps is kept, since the band
+slows the branch back. The band itself gives clock buffers and gates other
+flavours (RVT, LVT, SLVT), which keep their footprints and wires, from the
+gated branches down to the leaves, and keeps a flavour where it lessens the
+time by which the pins below lie outside their limits and leaves the slew at
+SS under 80 ps (60 ps at TT, the sign-off's limit, is about 1.45 times less).
+It runs three times: at the tree stage on placement estimates, on global
+routes, and on the extracted wires before the routed repair. The last one
+is what the sign-off sees.
+
+Mean arrival
+~~~~~~~~~~~~
+
+The target is A0's mean as the flow's own timing measures it on A0's
+extracted layout (``make a0-flow-clock-means``, ``flow/a0_flow_clock_means.txt``:
+``clk_core`` 393.2 ps and ``hclk`` 143.9 ps at SS, late). The tree stage
+restores it on estimates and the routed stage again on the extracted wires,
+in the same build, by the flavours of the upper levels; on extracted wires
+the band then counts from that target. Global-route estimates read the whole
+tree about 40 ps later than the extracted wires, so the mean is left alone
+there. No figure of an earlier trial steers a stage.
+
+Port budgets in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0's flow reads ``constraints/dorsten_cbu_b0_flow.sdc`` from the tree on. It
+reads the block's constraints and adds to each side of a port delay the
+offset between the reference register and the mean arrival at the corner
+where that side binds: the fast corner for hold, the slow one for setup. The
+stages read it again once their wires have values (after global routing and
+after extraction), so the reference counts from the means of the wires that
+repair sees.
+
+The remaining gap between the flow's and the sign-off's slacks was measured
+on the same layout in ``func`` with the earliest input at 0, on the 20 worst
+paths of each kind by the sign-off's slack (``runs/port_gap.rst``). The
+allowances are set from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allowance
+     - First drop
+     - Second drop
+     - From the gap
+   * - Earliest input before the sign-off's 0 (flow's mode)
+     - 10 ps
+     - 2 ps
+     - extracted wires read input hold at FF at most 1.1 ps better
+   * - Input port buffers' aim beyond the hold margin (tree stage)
+     - 10 ps
+     - 15 ps
+     - placement estimates read input hold at FF up to 14.5 ps better
+   * - Output hold (flow's mode)
+     - 22 ps more at the port buffers
+     - 13 ps back
+     - the flow read every output hold path at FF 13.4 to 22.2 ps worse,
+       as it takes the late clock at the reference register
+
+Outputs
+~~~~~~~
+
+Every output keeps a ``BUFx2`` port buffer, A0's cell, in its LVT flavour.
+No delay cell or logic gate drives a port. Before the tree, each output's
+port buffer is moved to its pin, and the inverter or buffer that feeds it
+alone moves with it. The placer had left some port buffers 7 um from their
+pins, where the wire's resistance slowed the port under a large load, and a
+port buffer moved alone was fed over up to 10 um by the logic's ``INVx1``,
+whose slow edge slowed the port under a small one. A0's port buffers sat at
+about 1.4 um from their pins and were fed by a hold buffer beside them. Hold
+repair puts any delay that an output needs ahead of its port buffer, and the
+registers that launch outputs keep out of the early part of the band.
+
+Hold cells
+~~~~~~~~~~
+
+``make hold-buffers`` counts every cell that serves hold in its class,
+whatever its name or stage: repair's buffers, port buffers made delay cells
+and delay ahead of an output's port buffer (``runs/hold_cells.rst``). Slew
+and setup repair may not use the hold delay cells in B0's flow, so each
+delay cell is one that hold repair placed.
+
+Targets of the second drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first drop's targets all stay. The second drop adds these, judged on its
+signed-off layout (``runs/signoff_b0_drop2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - First drop
+     - Second drop
+   * - ``cell_area_um2`` (sign-off goal, at most 12,800 um2)
+     - 13,189.7 um2
+     - 12,665.1 um2
+     - 12,706.1 um2
+   * - Output transition at every point of the SS, TT and FF models, at
+       most A0's + 10%
+     -
+     - up to +193% at 23 fF
+     - up to 2.5 ps over at 1.44 fF and less (missed)
+   * - Clock to output and input constraints inside the port budgets, ports
+       moved by more than 10 ps listed in the integration notes
+     - met
+     - met; not listed
+     - met; 2,512 ports listed
+   * - Hold cells on paths to outputs / scan hops across leaves / paths
+       across gated branches, at most A0's
+     - 84 / 652 / 201
+     - 137 / 1,307 / 946
+     - 0 / 1,141 / 641 (the last two missed)
+   * - Hold cells on input paths, at most 1,890
+     - 7,559
+     - 4,459
+     - 4,632 (missed)
+   * - Skew / insertion at SS in ``func`` and ``shift``, at most 40 / 450 ps
+       (own check)
+     - 45.9 / 394.0 ps
+     - 78.3 / 399.9 ps
+     - 32.8 / 378.7 ps
+   * - Mean arrival against A0's at SS / TT / FF, within 10 ps
+     -
+     - ``clk_core`` -1.3 / -1.7 / -2.0 ps
+     - ``clk_core`` -4.1 / -3.1 / -2.2 ps, ``hclk`` -4.1 / -5.6 /
+       -6.2 ps
+   * - Setup and hold at every corner in both modes
+     - pass
+     - pass
+     - pass: setup +9.9 ps at SS, hold +12.9 ps at FF
+   * - Power at TT on the bench's workload
+     - 74.7 mW
+     - 72.9 mW
+     - 73.0 mW
+
+The hold-cell targets stand on the count of every cell that serves hold,
+which also recounts A0 and the first drop (``runs/hold_cells.rst``). The
+input class cannot fall below the number of input bits that still need
+delay, 1,916 of 1,919 with the ingress registers inside the band, so its
+target of 1,890 is missed whatever carries that delay.
+
 RTL freeze and outline
 ----------------------
 
