@@ -637,3 +637,39 @@ gap that they cover:
   hold check, as the first drop's table showed. The first drop's outputs
   instead aimed 22 ps past the margin.
 * Setup needs no allowance: the flow reads both kinds of setup path worse.
+
+On the signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-port-gap`` times the second drop's final layout against its whole
+sign-off run (``runs/signoff_b0_drop2.rst``), with B0's constraints and
+hooks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set (20 paths each)
+     - Extracted wires, mean (range)
+     - Placement estimates, mean (range)
+   * - Input hold, FF
+     - +2.2 (+0.1 to +7.2)
+     - +0.7 (-10.3 to +13.1)
+   * - Input setup, SS
+     - +1.4 (+0.1 to +3.1)
+     - +11.1 (-4.4 to +21.9)
+   * - Output hold, FF
+     - -17.8 (-18.3 to -17.2)
+     - -12.1 (-13.9 to -9.9)
+   * - Output setup, SS
+     - -41.8 (-50.8 to -34.8)
+     - -71.5 (-114.1 to -14.3)
+
+The gap moved between the two layouts. On this one the flow read input hold
+up to 7.2 ps better than the sign-off on extracted wires, more than the
+2 ps of early inputs, and the least by which it read an output's hold worse
+on placement estimates was 9.9 ps, less than the 13 ps given back. The
+allowances therefore fall short of this layout's gap by 5.2 ps on inputs
+and 3.1 ps on outputs. The sign-off passed hold on it (+12.9 ps at FF,
+outputs +44.3 ps), since the routed repair works to a 5 ps margin on the
+extracted wires. A next layout of B0 should take its allowances from the
+larger of the two tables.
