@@ -87,7 +87,7 @@ b0-place: b0-source
 
 # Placed netlist against the A1 RTL
 b0-equivalence: b0-place
-	@$(B0_MAKE) equivalence FLOW_LIBS="$(FLOW_LIBS)"
+	@$(B0_MAKE) equivalence
 
 # Early sign-off run on the placed layout
 b0-early: b0-place
