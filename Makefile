@@ -39,13 +39,27 @@ signoff-early: $(PLACED_DEF)
 # The whole sign-off of the three revisions: each layout to GDS, the sign-off command and
 # the project's own checks, then the GDS XOR of A0 and A1. Every part runs, and the target
 # fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_SIDE_BY_SIDE=1 runs B0's part beside A0's and A1's, its output in
+# $(BUILD)/signoff_b0.log; B0 shares no build folder with them, and the layout stages keep
+# their own pinned thread counts, so the layouts come out as they do one after another.
 SIGNOFF_ARGS ?=
+SIGNOFF_SIDE_BY_SIDE ?= 0
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_b0.status; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  echo "signoff: B0 beside A0 and A1, its output in $(BUILD)/signoff_b0.log"; \
+	  { $(MAKE) signoff-b0 > $(BUILD)/signoff_b0.log 2>&1; echo $$? > $(BUILD)/signoff_b0.status; } & \
+	fi; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-a1 || status=1; \
 	$(MAKE) gds-xor || status=1; \
-	$(MAKE) signoff-b0 || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  wait; \
+	  echo "signoff: B0's part, from $(BUILD)/signoff_b0.log:"; cat $(BUILD)/signoff_b0.log; \
+	  test "$$(cat $(BUILD)/signoff_b0.status 2>/dev/null)" = 0 || { echo "signoff: B0's part failed"; status=1; }; \
+	else \
+	  $(MAKE) signoff-b0 || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
 
