@@ -54,3 +54,4 @@ b0 drop 2 trial 9 (band -18 to +15 ps),final (flow timing; own skew 36.3 ps; vie
 b0 drop 2 trial 10 (output port buffers at their pins),final (flow timing; own skew 33.7 ps; views over at small loads),12.2,0.0,10.9,0,not run,
 b0 drop 2 trial 11 (the cells that feed them moved along; the second drop),final (flow timing; own skew 32.8 ps at SS),12.9,0.0,13.5,0,see signoff_b0_drop2,
 signoff_b0_drop2,final (whole run of the second drop at dd3520d with --record; SIGNOFF PASS),9.9,0.0,12.9,0,0,12706
+release_1_2,final (make signoff at e3a1e90 with --release on a clean checkout; SIGNOFF PASS for A0 A1 and B0; own skew of A0 and A1 missed),34.6 / 26.4 / 9.9 (A0 / A1 / B0),0.0,6.1 / 6.1 / 12.9 (A0 / A1 / B0),0,0,13190 / 13190 / 12706
