@@ -6,3 +6,12 @@ source [file join [file dirname [info script]] pnr_late_hooks.tcl]
 proc hook_end_final_report {} {
   check_run {placement power_grid clocked routed}
 }
+
+# A report of failing paths ends on the checks that do not judge timing
+proc hook_end_failing_paths {wires} {
+  if {$wires eq "routed"} {
+    check_run {placement power_grid clocked routed}
+  } else {
+    check_run {placement power_grid clocked}
+  }
+}
