@@ -16,12 +16,14 @@ include eco/eco.mk
 include flow/a1.mk
 include flow/release.mk
 include flow/b0.mk
+include flow/c0.mk
 include scripts/views_compare.mk
 include flow/views.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/xor.mk
 include tb/checks.mk
+include tb/compare.mk
 include scripts/reports.mk
 
 # reference model tests
@@ -36,29 +38,33 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/dorsten_cbu.toml --early $(PLACED_DEF)
 
-# The whole sign-off of the three revisions: each layout to GDS, the sign-off command and
+# The whole sign-off of the four revisions: each layout to GDS, the sign-off command and
 # the project's own checks, then the GDS XOR of A0 and A1. Every part runs, and the target
 # fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# SIGNOFF_SIDE_BY_SIDE=1 runs B0's part beside A0's and A1's, its output in
-# $(BUILD)/signoff_b0.log; B0 shares no build folder with them, and the layout stages keep
-# their own pinned thread counts, so the layouts come out as they do one after another.
+# SIGNOFF_SIDE_BY_SIDE=1 runs B0's part and then C0's beside A0's and A1's, their output in
+# $(BUILD)/signoff_b0_c0.log; B0 and C0 share no build folder with A0 and A1, and the layout
+# stages keep their own pinned thread counts, so the layouts come out as they do one after
+# another. C0 never runs beside B0, because three sign-off runs at once exceed the memory.
 SIGNOFF_ARGS ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 signoff:
-	@status=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_b0.status; \
+	@status=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_b0_c0.status; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  echo "signoff: B0 beside A0 and A1, its output in $(BUILD)/signoff_b0.log"; \
-	  { $(MAKE) signoff-b0 > $(BUILD)/signoff_b0.log 2>&1; echo $$? > $(BUILD)/signoff_b0.status; } & \
+	  echo "signoff: B0 and then C0 beside A0 and A1, their output in $(BUILD)/signoff_b0_c0.log"; \
+	  { status_b0=0; $(MAKE) signoff-b0 > $(BUILD)/signoff_b0_c0.log 2>&1 || status_b0=1; \
+	    $(MAKE) signoff-c0 >> $(BUILD)/signoff_b0_c0.log 2>&1 || status_b0=1; \
+	    echo $$status_b0 > $(BUILD)/signoff_b0_c0.status; } & \
 	fi; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-a1 || status=1; \
 	$(MAKE) gds-xor || status=1; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
 	  wait; \
-	  echo "signoff: B0's part, from $(BUILD)/signoff_b0.log:"; cat $(BUILD)/signoff_b0.log; \
-	  test "$$(cat $(BUILD)/signoff_b0.status 2>/dev/null)" = 0 || { echo "signoff: B0's part failed"; status=1; }; \
+	  echo "signoff: B0's and C0's parts, from $(BUILD)/signoff_b0_c0.log:"; cat $(BUILD)/signoff_b0_c0.log; \
+	  test "$$(cat $(BUILD)/signoff_b0_c0.status 2>/dev/null)" = 0 || { echo "signoff: B0's or C0's part failed"; status=1; }; \
 	else \
 	  $(MAKE) signoff-b0 || status=1; \
+	  $(MAKE) signoff-c0 || status=1; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
@@ -89,7 +95,7 @@ readme-picture: picture
 	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
-ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early b0-ci
+ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early c0-ci c0-compare c0-compare-control
 
 clean:
 	rm -rf $(BUILD)/*

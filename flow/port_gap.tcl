@@ -37,6 +37,15 @@ extract_wires $rules
 set out_dir $::env(PORT_GAP_DIR)
 write_sdc $out_dir/flow.sdc
 
+# Keep the flow's allowances against the sign-off, where its constraints set them
+set allowances [open $out_dir/allowances.txt w]
+foreach name {early_inputs output_hold_credit} {
+  if {[info exists ::$name]} {
+    puts $allowances "$name [set ::$name]"
+  }
+}
+close $allowances
+
 # Read the paths that the sign-off picked, and the reference pins that it and the flow used
 set paths {}
 set pins {}

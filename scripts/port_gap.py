@@ -287,6 +287,47 @@ def table(args):
     print(f"port gap: table written into {args.out}")
 
 
+def check(args):
+    """Fail where the layout's port-path gap exceeds the flow's allowances."""
+    print(f"port gap: checking the allowances in {args.allowances} against {args.paths} and {args.flow}")
+    allowances = {}
+    for number_, line in enumerate(read_lines(args.allowances), 1):
+        words = line.split()
+        if len(words) != 2:
+            raise GapError(f"{args.allowances}:{number_}: '{line}' is not a name and a value")
+        allowances[words[0]] = number(words[1], f"{args.allowances}:{number_}")
+    for name in ("early_inputs", "output_hold_credit"):
+        if name not in allowances:
+            raise GapError(f"{args.allowances} gives no {name}, so the flow's constraints set none")
+    paths, _ = read_path_list(args.paths)
+    _, slacks, _ = read_flow(args.flow)
+
+    def gaps(set_, wires):
+        values = [slacks[wires][key][0] - slack for key, slack in paths.items() if key[:3] == set_]
+        if not values:
+            raise GapError(f"{' '.join(set_)}: no path on {wires} wires")
+        return values
+
+    # inputs come early by the most that extracted wires read their hold better
+    failed = 0
+    input_gap = max(gaps(("input", "hold", "FF"), "extracted"))
+    verdict = "pass" if input_gap <= allowances["early_inputs"] else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"port gap: {verdict}: input hold at FF, largest gap {input_gap:+.1f} ps on extracted wires, "
+          f"allowance early_inputs {allowances['early_inputs']:.1f} ps")
+
+    # outputs get back no more than the least by which the flow read any of them worse
+    for wires in WIRES:
+        output_gap = max(gaps(("output", "hold", "FF"), wires))
+        verdict = "pass" if allowances["output_hold_credit"] <= -output_gap else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"port gap: {verdict}: output hold at FF, the flow reads them at least {-output_gap:.1f} ps worse "
+              f"on {wires} wires, allowance output_hold_credit {allowances['output_hold_credit']:.1f} ps")
+    if failed:
+        raise GapError(f"{failed} allowances exceed the layout's port-path gap")
+    print("port gap: the allowances hold on this layout")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -301,12 +342,18 @@ def main():
     join.add_argument("--sdc", required=True, help="the constraints as the flow session wrote them")
     join.add_argument("--count", type=int, default=20)
     join.add_argument("--out", required=True)
+    hold = commands.add_parser("check", help="fail where the port-path gap exceeds the flow's allowances")
+    hold.add_argument("--paths", required=True, help="the list that select wrote")
+    hold.add_argument("--flow", required=True, help="the flow session's results")
+    hold.add_argument("--allowances", required=True, help="the allowances that the flow session read")
     args = parser.parse_args()
     try:
         if args.command == "select":
             select(args)
-        else:
+        elif args.command == "table":
             table(args)
+        else:
+            check(args)
     except GapError as error:
         print(f"port gap: FAILED: {error}")
         return 1

@@ -85,3 +85,9 @@ port-gap: $(PORT_GAP_LAYOUT) $(FLOW_SCRIPTS)/port_gap.tcl $(filter $(PORT_GAP_KI
 	@grep "^port gap:\|^port reference:" $(PORT_GAP_DIR)/port_gap.log
 	$(PYTHON) scripts/port_gap.py table --paths $(PORT_GAP_DIR)/paths.txt --flow $(PORT_GAP_DIR)/flow_slacks.txt \
 	  --sdc $(PORT_GAP_DIR)/flow.sdc --out $(PORT_GAP_DIR)/port_gap.rst
+
+# The flow's allowances against the gap that port-gap measured on the same layout
+.PHONY: port-allowances
+port-allowances:
+	$(PYTHON) scripts/port_gap.py check --paths $(PORT_GAP_DIR)/paths.txt --flow $(PORT_GAP_DIR)/flow_slacks.txt \
+	  --allowances $(PORT_GAP_DIR)/allowances.txt

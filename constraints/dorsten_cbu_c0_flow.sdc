@@ -1,0 +1,12 @@
+# Dorsten-CBU constraints for C0's layout flow
+
+# B0's flow constraints, with each port budget counted from its own corner's mean, read
+# over C0's block constraints in place of the block's own
+set flow_b0_sdc [file join [file dirname [info script]] dorsten_cbu_b0_flow.sdc]
+set flow_channel [open $flow_b0_sdc]
+set flow_text [read $flow_channel]
+close $flow_channel
+if {[regsub {dorsten_cbu\.sdc\]} $flow_text {dorsten_cbu_c0.sdc]} flow_text] != 1} {
+  error "C0 flow constraints: $flow_b0_sdc no longer reads dorsten_cbu.sdc"
+}
+uplevel #0 $flow_text
