@@ -64,13 +64,13 @@ reuses the memory. The error log is read from ``ERR_INFO`` to
 Clocks
 ------
 
-``clk_core`` runs at 1.1 GHz and ``hclk`` at 500 MHz, asynchronous to each
+``clk_core`` runs at 1.1 GHz (1.2 GHz in C0) and ``hclk`` at 500 MHz, asynchronous to each
 other. Both enter on the west edge. The block's clock tree starts at its
 clock pins; its insertion delay from the pin is at most 450 ps at the slow
 corner.
 
 Hold at the fast corner has 6.1 ps of margin inside the block in A0 and A1,
-and 9.7 ps in B0. If you time the block flat in the SoC, with the SoC's own clock
+9.7 ps in B0 and 7.9 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
 arrival at its pins, check hold on the block's registers there too.
 
 Scan
@@ -173,3 +173,41 @@ below.
 
 The scan chains keep their ports and lengths but not their order of flops,
 so the test program needs B0's own scan description.
+
+Revision C0, the 1.2 GHz grade
+------------------------------
+
+Revision C0 runs ``clk_core`` at 1.2 GHz (0.833 ns) at the slow corner, with
+A1's function, and drops into the same place as A0 and B0: the same ports,
+pin shapes, pin order, outline, supply straps and scan ports. ``hclk``, scan
+shift, the resets and the port budgets in picoseconds stay as they are. Its
+cells and wires are laid out afresh, so its timing views replace A0's, and
+its scan chains need C0's own scan description. ``make c0 C0_CHANGES=change2``
+builds C0 without the change of the revocation order.
+
+At the ports, C0 behaves as A1 cycle for cycle on every hit: a lone hit
+leaves on the memory side 7 cycles after it arrives, and hits to different
+banks give two verdicts a cycle. A miss, a fill or a validation may take a
+cycle more than in A1, and a tag change notice reaches the tag-bit cache a
+cycle after its handshake, with the rule of *Tag invalidation* in the
+interface document kept. A validation that completes in the handshake cycle
+itself is ordered before the notice in C0, where A0, A1 and B0 start it
+again; the interface allows both. A ``TAG_BASE`` write reaches the fills two
+cycles later than in A1.
+
+Time C0 against its own views at 0.833 ns. Every port keeps inside its
+budget at every corner, measured from A0's mean clock arrival: at SS the
+input setup has 44.8 ps of margin and the largest clock to output 78.5 ps,
+and at FF the input hold has 13.2 ps and the smallest clock to output
+30.8 ps (``runs/c0_views.rst``). The mean arrival of ``clk_core`` lies within
+1 ps of A0's at every corner. The mean arrival of ``hclk`` lies 14.9 to
+16.9 ps before A0's, outside the 10 ps that the plan allows, so time the
+AHB-Lite ports with C0's views; its ports keep inside their budgets. Hold at
+the fast corner has 7.9 ps of margin inside the block. The macros draw power
+in proportion to the clock, and the block's estimate at TT on the bench's
+workload is 80.7 mW.
+
+The ports that moved by more than 10 ps against A0's views at any corner
+are listed below.
+
+.. include:: port_timing_changes_c0.rst

@@ -109,7 +109,7 @@ c0-ci: c0-equivalence c0-early
 	@$(C0_MAKE) check-floorplan
 
 .PHONY: c0-final-equivalence c0-checks c0-scan-shift c0-reset-xcheck c0-lane-checks c0-reports c0-port-gap \
-  c0-allowances c0-views signoff-c0
+  c0-allowances c0-views c0-port-timing-changes signoff-c0
 
 # Final netlist against C0's RTL, beside the synthesized netlist's stages
 C0_EQUIV_DIR = $(realpath $(C0_BUILD))/final_equivalence
@@ -164,10 +164,29 @@ c0-allowances: c0-port-gap
 	@$(MAKE) --no-print-directory port-allowances PORT_GAP_DIR=$(C0_BUILD)/port_gap
 
 # Hand-off views, with the abstract's pins held to A0's and the timing models compared
-# with A0's at every port
-c0-views: c0
+# with A0's at every port, against C0's period. The views copy the constraints beside
+# themselves, where C0's cannot find the block's file that they read, so they take C0's
+# constraints written out as one file without driving cells.
+C0_VIEW_SDC = $(C0_BUILD)/views/no_driver.sdc
+C0_VIEWS_COMPARE = VIEWS_CANDIDATE=$(C0_BUILD)/views VIEWS_NAMES="A0 C0" \
+  VIEWS_CONSTRAINTS=$(C0_BUILD)/views/$(FLOW_DESIGN)_func.sdc VIEWS_PORT_LIST=doc/port_timing_changes_c0.rst
+c0-views: c0 $(C0_VIEW_SDC)
 	@$(C0_MAKE) views
-	@$(MAKE) --no-print-directory compare-views VIEWS_CANDIDATE=$(C0_BUILD)/views
+	@$(MAKE) --no-print-directory compare-views $(C0_VIEWS_COMPARE)
+
+# written at the top level, before the layout's own make reads the views' rules
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(C0_BUILD)))
+$(C0_VIEW_SDC): $(C0_SDC_INPUTS)
+	@mkdir -p $(dir $@)
+	@count=$$(grep -ow 909 $(FLOW_SDC) | wc -l); \
+	test "$$count" = 4 || { echo "c0: 909 appears $$count times in $(FLOW_SDC), not 4"; exit 1; }
+	{ echo "# C0's constraints as one file without driving cells, written by flow/c0.mk for the views"; \
+	  sed 's/\b909\b/833/g' $(FLOW_SDC) | grep -v "^ *set_driving_cell"; } > $@
+endif
+
+# Renew the integration notes' list of C0's moved ports from the last comparison
+c0-port-timing-changes:
+	@$(MAKE) --no-print-directory port-timing-changes $(C0_VIEWS_COMPARE)
 
 # The whole sign-off of C0: the sign-off command and the project's own checks. The
 # allowance check reads this run's timing tables, so it follows the command.
@@ -179,5 +198,6 @@ signoff-c0: c0 c0-final-equivalence
 	$(MAKE) --no-print-directory c0-lane-checks || status=1; \
 	$(MAKE) --no-print-directory c0-checks || status=1; \
 	$(MAKE) --no-print-directory c0-compare || status=1; \
+	$(MAKE) --no-print-directory c0-compare-tree c0-tracker-cosim || status=1; \
 	$(MAKE) --no-print-directory c0-allowances || status=1; \
 	exit $$status

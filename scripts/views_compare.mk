@@ -13,6 +13,8 @@ VIEWS_COMPARE_LIBERTY := $(addprefix compare-views-,$(VIEWS_COMPARE_CORNERS))
 VIEWS_TRANSITION_LIMIT ?= 10
 VIEWS_MOVED_LIMIT ?= 10
 VIEWS_NAMES ?= A0 B0
+# the integration notes' list of moved ports that port-timing-changes renews
+VIEWS_PORT_LIST ?= doc/port_timing_changes.rst
 
 # Port budgets count from the reference's mean clock arrival, because the SoC was timed
 # against the reference's views. Delays, loads and clocks come from the reference's own
@@ -59,5 +61,5 @@ compare-views-ports:
 
 # Renew the integration notes' list of moved ports from the last comparison
 port-timing-changes:
-	$(PYTHON) scripts/compare_liberty.py --port-list doc/port_timing_changes.rst --names $(VIEWS_NAMES) \
+	$(PYTHON) scripts/compare_liberty.py --port-list $(VIEWS_PORT_LIST) --names $(VIEWS_NAMES) \
 	  --moved-limit $(VIEWS_MOVED_LIMIT) --from-changes $(views_changes)
