@@ -355,3 +355,76 @@ the same way before any of its layout work. Rows 24 to 28 are its findings.
        or stage, and the count fails on a cell that no rule decides.
      - ``make hold-buffers``, seen failing with the port-buffer rule off
        (``runs/hold_cells.rst``)
+
+Revision C0 review
+------------------
+
+The plan for revision C0 (see *Revision C0, the 1.2 GHz grade* in the
+specification) was read against the interface, the RTL, the late changes'
+patches, the bench and B0's records before any of its work. Rows 34 to 38 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - Letting the mean clock arrival move breaks the drop-in. B0's tightest
+       clock-to-output margin at FF is +29.0 ps (``mem0_arcache[2]``). A
+       tree 30 ps earlier at FF leaves it at about -1 ps against A0's views,
+       while every check judged against C0's own mean passes, and the SoC,
+       timed against A0's views, also loses about 50 ps of input setup at
+       SS. A tree 50 ps shorter buys only about 5 ps.
+     - serious
+     - The mean arrival stays within 10 ps of A0's at SS, TT and FF, as in
+       B0.
+     - Own mean-arrival check (``make c0-checks``) and the views compared
+       with A0's (``make c0-views``)
+   * - 35
+     - A cycle-for-cycle comparison of A1's and C0's RTL fails on a correct
+       C0. A registered tag change notice reaches the tag-bit macros a cycle
+       later, which delays a validation, its replay's slot and a waiting hit
+       on another port by one cycle. The bench's random memory then draws
+       differently, so order and contents diverge too.
+     - serious
+     - The comparison runs only in windows that carry hits only: the
+       workload's steady window and the one-bank run's streams and lone
+       hits. Elsewhere the bench judges (exact lone-hit latency, the bound,
+       order, outcomes).
+     - ``make c0-compare``, seen failing on a copy with a hit stage added
+       (``make c0-compare-control``); the bench on C0's RTL
+   * - 36
+     - Timing patches written on A1's RTL cannot build C0 without change 1.
+       The sweep range to ``s4_hazard`` path is change 1's own look-ahead,
+       and the S4 register block that bounds work would move into is
+       rewritten by change 1, so a patch applied with ``--fuzz=0`` fails on
+       A0 with change 2 alone.
+     - serious
+     - Common timing patches (``eco/c0_*.patch``) apply to A1's tree with
+       either change set and keep clear of change 1's hunks; the timing
+       change to change 1's look-ahead is a patch of its own
+       (``eco/c0change1_*.patch``), applied only with change 1.
+     - ``make c0-bench`` and ``make c0-bench C0_CHANGES=change2``
+   * - 37
+     - CI already took 19.8 to 23.8 minutes with A0's and B0's early runs, so
+       C0's flow, early run and equivalence on top exceed the 20 minutes
+       aimed at.
+     - minor
+     - B0's flow, early run and equivalence leave CI, and B0's stage inputs
+       stay held to release 1.2's checksums; C0's take their place.
+     - CI time on a clean checkout (README)
+   * - 38
+     - A third sign-off beside two others does not fit in memory (41.6 of
+       47 GB with two), and C0 after B0 makes one whole ``make signoff``
+       about 7.5 hours.
+     - minor
+     - Release 1.3 is C0's whole sign-off with ``--release`` on a clean
+       checkout with every other revision's stage inputs at their
+       checksums. ``make signoff`` runs C0's part after B0's, and its time
+       is stated.
+     - Release 1.3 record

@@ -241,6 +241,12 @@ that line that is in flight is not installed, and a validation that read the
 line or is waiting for it starts again. Dropping lines of other addresses at
 the same index is allowed.
 
+A validation that completes in the handshake cycle itself may be ordered
+either side of the notice, because it read memory before the store became
+visible. A0, A1 and B0 start it again. C0 registers the notice behind the
+port and takes that validation's result as it stands, while a validation of
+the line that is still running after the handshake cycle starts again.
+
 Revocation sweep
 ----------------
 
@@ -697,6 +703,9 @@ Where requests meet
    * - Fill against tag-bit flush or tag invalidation
      - A fill from an earlier epoch, or of a line invalidated while in flight,
        is not installed. No fill is installed while the flush runs.
+   * - Validation completing in a notice's handshake cycle
+     - A0, A1 and B0 start it again. C0 uses its result, ordered before the
+       notice.
    * - Completion against allocation
      - A completion never matches the entry allocated in the same cycle,
        because the mesh stop has not received that burst yet.

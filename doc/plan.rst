@@ -751,6 +751,234 @@ input class cannot fall below the number of input bits that still need
 delay, 1,916 of 1,919 with the ingress registers inside the band, so its
 target of 1,890 is missed whatever carries that delay.
 
+Revision C0, the 1.2 GHz grade
+------------------------------
+
+Revision C0 is the faster speed grade of the block for the SoC's upper bin:
+``clk_core`` at 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C, with A1's function.
+It is a new base-layer stepping, laid out afresh from B0's flow, and a
+drop-in for the same slot. ``make c0`` builds it in ``build/c0`` and
+``make c0 C0_CHANGES=change2`` builds it without change 1 in
+``build/c0_change2``. A0, A1 and B0 stay buildable exactly as released:
+``make check-release-inputs`` holds every stage input of A0 and A1 to release
+1.0's checksums and every further stage input of B0 to release 1.2's.
+
+What stays
+~~~~~~~~~~
+
+The function is A1's, and the ports see it cycle for cycle as in B0 on every
+hit: a lone hit takes 7 cycles from arrival to the memory side, and hits to
+different banks give two verdicts a cycle. The top module, every port, every
+pin's layer, position and order, the outline (411.59 x 90.72 um), the 16 scan
+chains' ports and the macros' places are A0's. The uncertainties (27 ps setup,
+8 ps hold), the 5% derate, the hold corner, scan shift at 100 MHz, ``hclk``
+at 500 MHz, the spare rule, the SLVT ceiling of 28% and the IR-drop limit of
+3% stay. The port budgets stay in picoseconds (device ports 410 ps, memory
+side 365 ps, AHB-Lite 1.0 ns, 4 ns in shift), because they stand for wires and
+logic outside the block that a faster grade does not shorten, so the inside
+share of every port path loses the whole 76 ps. The mean clock arrival stays
+within 10 ps of A0's at SS, TT and FF, as in B0, because the SoC timed its
+instances against A0's views.
+
+C0's constraints (``constraints/dorsten_cbu_c0.sdc``) are the block's with
+833 ps in place of 909 ps for the period and for the three bounds of one core
+period (the crossings and the reset inputs). They read the block's file and
+stop if it no longer holds exactly those four values. The flow's constraints
+(``constraints/dorsten_cbu_c0_flow.sdc``) are B0's over C0's.
+
+What fails at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+B0's second drop, timed at 0.833 ns at SS in ``func``, fails at 431
+endpoints routed (worst -58.2 ps in the layout timer, -66.1 ps in the sign-off
+command) and 335 placed (worst -133.0 ps). ``runs/c0_b0_paths.rst`` sorts
+every failing endpoint by unit and cause. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints routed / placed
+     - Worst routed / placed (ps)
+     - Cause
+   * - Tag change notice into the validator, the miss queue's entries, the
+       fill master and the tag-bit macros' pins
+     - 167 / 129
+     - -55.7 / -133.0
+     - port budget: 8 to 17 levels behind ``memtag_*``
+   * - Lane bounds stages (``s3_req`` to the S4 corrections, ``s4_req`` to
+       ``s5_base``, ``s5_top`` to ``s6_request``)
+     - 111 / 32
+     - -58.2 / -82.2
+     - logic depth, and a select of 53 loads
+   * - Sweep range into a lane's hazard bit (change 1's look-ahead)
+     - 2 / 2
+     - -55.6 / -113.0
+     - strip wire: 88 to 203 um through 22 levels
+   * - Tracker rank, mark, room and free count
+     - 139 / 110
+     - -38.5 / -104.1
+     - a select of 40 loads, strip wires from the scan index
+   * - Miss queue replay pick
+     - 5 / 1
+     - -34.8 / -8.9
+     - logic depth from the age matrix
+   * - ``rst_core_n`` into the ready outputs and the sweep (one core period)
+     - 0 / 16
+     - - / -66.2
+     - port budget, met on the routed layout after repair
+   * - Others: the sweep's next index, phase and range registers, outputs
+       and the ingress credit from other starts, the miss queue's room
+     - 7 / 45
+     - -10.1 / -54.5
+     - logic depth and strip wires
+
+RTL changes
+~~~~~~~~~~~
+
+Every change is for timing only. Logic moves between the existing stages of
+the hit pipeline and no hit stage is added. The changes are patches applied
+to a copy of A1's tree, as the late changes are. ``eco/c0_*.patch`` apply
+with either change set and keep clear of change 1's hunks, and
+``eco/c0change1_lane_rtl.patch`` retimes change 1's own look-ahead and is
+applied only with change 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Paths it answers
+   * - ``c0_lane_rtl``
+     - The decode corrections are found in S2 and the burst byte range in
+       S3, so that S4 holds only the corrected base and top. The saturation
+       of base and top moves into S5 beside the bounds compare, and both
+       compares are trees of bit pairs (``less_than`` in the package).
+     - ``s3_req`` to the S4 corrections, ``s4_req`` to ``s5_base`` and
+       ``s5_hi``, ``s5_top`` to ``s6_request``
+   * - ``c0_notice_rtl``
+     - The tag change notice is registered behind the port. The registered
+       notice writes the tag-bit macros a cycle after the handshake, ahead
+       of the flush, installs and lookups, and no validation completes in
+       that cycle. The validator compares it with its line into a register,
+       and in the next cycle a match restarts the validation and holds back
+       its install. The tag table address sum of the fill is registered in
+       two steps, the replay pick's blocked flags are registered, and the
+       replay offer is taken from the eligible mask.
+     - every path from ``memtag_*``, the sweep's flush from the tag cache's
+       acknowledge, ``replay_src``, ``replay_bank`` and ``replay_valid``
+   * - ``c0_tracker_rtl``
+     - A granted burst is written in its grant cycle and takes its rank and
+       mark a cycle later. The scan select is one-hot, its range compare
+       gets its own cycle, the room and free count are computed for every
+       net change and picked last, and the range compares are trees.
+     - ``rank_q``, ``marked_q``, ``sample_base``, ``sample_top``,
+       ``trk_room``, ``free_count``
+   * - ``c0change1_lane_rtl``
+     - The sweep gives its next write in parts, the lane compares both
+       candidate indices in S3, and the sweep's range compare picks one of
+       them last.
+     - ``u_sweep.range_base`` and ``range_top`` to ``s4_hazard``
+
+The registered notice keeps the interface rule (*Tag invalidation* in the
+interface document). Take a handshake in cycle T. The notice writes the
+macros at the end of T+1, and the validator acts on its compare in T+2:
+
+* No lookup or install runs in T+1, because the notice holds the macros'
+  port. A lookup from T+2 on reads the dropped line.
+* An install in T lands and is wiped at the end of T+1. An install of the
+  notice's line in T+2 is blocked, and a pending one is cleared.
+* A fill in flight is never installed: the restart in T+2 clears the
+  validation's pending reads, so a late reply is dropped.
+* A validation that read the line, or waits for it, cannot complete in T+1
+  and restarts in T+2, a lookup made in T included.
+* A validation that completes in T itself keeps its result. It read memory
+  before the store became visible, so it is ordered before the notice. A0,
+  A1 and B0 start it again, and the interface allows both.
+
+A fill or a miss near a notice takes a cycle more, a request queued behind a
+miss may replay a cycle later, and a ``TAG_BASE`` write reaches the fills two
+cycles later. The bench's memory answers at random latency, and no bound
+applies to misses.
+
+Layout
+~~~~~~
+
+C0 takes B0's flow and tree settings unchanged (``flow/c0.mk`` passes C0's
+constraints and files to B0's stages): one band of clock arrival at SS of at
+most 40 ps for every clock pin, the ingress hold registers at its early end
+and the output registers at its late part, the mean arrival of each clock at
+SS held to A0's, and the port budgets counted from each corner's own mean
+from the tree on. The sign-off's window for the registers on port paths is 5%
+of the period, 41.7 ps at 0.833 ns, against B0's 45.5 ps; the band of -18 to
++15 ps keeps every register inside it.
+
+The tree stage is B0's, read through ``flow/c0_cts.tcl``. Before the scan
+chains are reordered by clock leaf, that script takes the buffers out of the
+scan hops, so that every hop runs straight from flop to flop. B0's
+reordering drops those buffers itself, but it stops on a cell that it has
+already removed where one hop's buffers drive another's, as C0's first
+layout showed (``dbInst_findITerm: the object was destroyed``).
+
+The flow's allowances against the sign-off (inputs 2 ps early, 13 ps of
+output hold credit, from B0) are checked on the layout that is signed off:
+``make c0-allowances`` measures the gap between the flow's and the sign-off's
+slacks on the 20 worst port paths of each kind and fails where an allowance
+exceeds it. On B0's final layout it fails, as it must: the largest input hold
+gap there is +7.2 ps against 2 ps, and the flow reads the outputs' hold only
+9.9 ps worse on placement estimates against 13 ps of credit.
+
+Targets of C0
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - C0
+     - Why
+   * - ``clk_core`` period at SS, 0.63 V, 100 C, ``func``
+     - 0.833 ns; setup and hold pass at SS, TT and FF in ``func`` and
+       ``shift``
+     - the SoC's upper bin, 1.2 GHz
+   * - Placed setup slack at SS, before the tree
+     - within about 5% of the period (41.7 ps)
+     - long paths are mended in the RTL while that is cheap; the tree and
+       the routed repair gain back a few tens of ps, not a cycle's share
+   * - Hit throughput / lone-hit latency
+     - at least 2.0 / at most 10, a lone hit exactly 7
+     - the specification's bound, and the cycle behaviour that the SoC
+       sees on A0
+   * - Outline, pins, pin order and ports
+     - A0's, held by the sign-off's ``[frozen]`` table against A0's final
+       DEF
+     - a drop-in for the same slot
+   * - Cell area
+     - at most A0's 13,189.7 um2 (a sign-off goal in C0's configuration)
+     - the slot's area and power were planned on A0's cells; the timing
+       patches and faster cells may spend B0's 484 um2 of recovery, no more
+   * - Skew / insertion at SS in ``func`` and ``shift`` (own check)
+     - at most 40 / 450 ps
+     - B0's band; a shorter tree buys only a tenth of its cut
+   * - Mean arrival at SS, TT and FF against A0's, both clocks
+     - within 10 ps
+     - design review row 34
+   * - IR drop / SLVT share / spares
+     - at most 3% with the macro powers scaled to 3.3, 2.0 and 1.2 mW / at
+       most 28% / 3% of the cell area, every point within 30 um
+     - the macros draw in proportion to the clock; the rest as for A0
+   * - Hold cells by class
+     - reported beside A0's and B0's by the same count
+     - B0's count of every cell that serves hold
+   * - Output transition, clock to output and input constraints against A0's
+       views
+     - B0's rules; every port moved by more than 10 ps listed in the
+       integration notes
+     - the SoC's timing of its instances
+   * - Power at TT on the bench's workload
+     - reported at 0.833 ns
+     - cell power follows the clock
+
 RTL freeze and outline
 ----------------------
 

@@ -62,12 +62,17 @@ proc end_kind {pin} {
   return register
 }
 
+# endpoints under this slack (ps) are listed, the failing ones by default
+set slack_limit 0
+if {[info exists ::env(REPORT_SLACK_LIMIT)]} {
+  set slack_limit $::env(REPORT_SLACK_LIMIT)
+}
 set out [open $::env(REPORT_FILE) w]
-puts $out "# failing setup endpoints of $::env(STAGE_INPUT) at $::env(REPORT_CORNER) in $::env(REPORT_MODE), $::env(REPORT_WIRES) wires, constraints $::env(SDC_FILE)"
+puts $out "# setup endpoints under $slack_limit ps of $::env(STAGE_INPUT) at $::env(REPORT_CORNER) in $::env(REPORT_MODE), $::env(REPORT_WIRES) wires, constraints $::env(SDC_FILE)"
 puts $out "# slack_ps start end start_kind end_kind levels cell_ps wire_ps max_fanout fanout_pin distance_um start_x start_y end_x end_y"
 set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack] {
+    -slack_max $slack_limit -sort_by_slack] {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
   set levels 0
@@ -112,7 +117,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
 close $out
 report_worst_slack -max
 report_tns
-puts "c0 paths: $count failing endpoints written to $::env(REPORT_FILE)"
+puts "c0 paths: $count endpoints under $slack_limit ps written to $::env(REPORT_FILE)"
 if {[llength [info procs ::hook_end_failing_paths]]} {
   ::hook_end_failing_paths $::env(REPORT_WIRES)
 }

@@ -31,3 +31,26 @@ What it does not cover: a file that a future edit makes the A0 or A1 stages
 read for the first time is not in the list, and the kit's own files
 (Liberty, LEF, GDS) and the tools' versions are outside the repository.
 The tools' versions are part of every stage's stamp instead.
+
+B0's stage inputs
+-----------------
+
+Revision C0 is laid out from B0's flow, so B0's own stage inputs are held too:
+``make check-release-inputs`` also checks the 10 files that B0's stages read
+beyond A0's and A1's (``flow/b0.mk``, B0's tree stage scripts, its flow
+constraints, A0's flow clock means and B0's layout tool hooks) against
+``flow/release_inputs_b0.sha256``, written by ``make release-inputs-list-b0``
+at release 1.2's layout (``git diff e3a1e90`` shows none of them changed since).
+C0's stages that differ from B0's are files of their own (``flow/c0.mk``,
+``flow/c0_cts.tcl``, C0's constraints).
+
+The B0 part was seen to fail once on an edited input. With one space added at
+the end of the first line of ``flow/b0_band.tcl``::
+
+  release inputs: 10 files of B0 against flow/release_inputs_b0.sha256
+  sha256sum --check --strict --quiet flow/release_inputs_b0.sha256
+  flow/b0_band.tcl: FAILED
+  sha256sum: WARNING: 1 computed checksum did NOT match
+  make: *** [flow/release.mk:29: check-release-inputs] Error 1
+
+With the file restored it passed again.

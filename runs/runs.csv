@@ -55,3 +55,9 @@ b0 drop 2 trial 10 (output port buffers at their pins),final (flow timing; own s
 b0 drop 2 trial 11 (the cells that feed them moved along; the second drop),final (flow timing; own skew 32.8 ps at SS),12.9,0.0,13.5,0,see signoff_b0_drop2,
 signoff_b0_drop2,final (whole run of the second drop at dd3520d with --record; SIGNOFF PASS),9.9,0.0,12.9,0,0,12706
 release_1_2,final (make signoff at e3a1e90 with --release on a clean checkout; SIGNOFF PASS for A0 A1 and B0; own skew of A0 and A1 missed),34.6 / 26.4 / 9.9 (A0 / A1 / B0),0.0,6.1 / 6.1 / 12.9 (A0 / A1 / B0),0,0,13190 / 13190 / 12706
+c0_b0_paths (B0's second drop timed at 0.833 ns; runs/c0_b0_paths.rst),final (layout timer at SS; sign-off command -66.1 ps),-58.2,-7357.4,,,,
+c0 trial 0 (A1's RTL through C0's flow; runs/c0_rtl.rst),final (flow timing),-49.1,-2206.1,13.6,0,,
+c0 trial 1 (first forms of the timing patches),place,4.7,0.0,,,,
+c0 trial 2 (notice and tracker patches extended),final (flow timing),21.0,0.0,7.3,0,,
+c0 trial 3 (lane compares as trees; the layout of 38603f5; runs/c0_layout.rst),final (flow timing; placed -49.7),22.9,0.0,8.5,0,0,
+signoff_c0,final (whole run of C0 at 38603f5 with --record; SIGNOFF PASS; own hclk mean and allowance checks failed),38.0,0.0,7.9,0,0,12984
