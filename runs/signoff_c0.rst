@@ -126,3 +126,26 @@ Own checks
      - -0.9 / -1.0 / -0.1 ps, passed
    * - Mean arrival against A0's at SS / TT / FF, ``hclk``
      - -16.9 / -15.8 / -14.9 ps, **failed** (at most 10 ps)
+
+The failing checks
+------------------
+
+``hclk``'s mean arrival. At the tree stage the flow brought ``hclk``'s mean
+to 145.1 ps on placement estimates against its target of 143.9 ps (A0's mean
+as the flow times it on extracted wires). Once routed and extracted, it read
+125.6 ps, and the restore on the extracted wires, which swaps the flavours of
+the tree's cells, moved it to 125.9 ps only. C0's ``hclk`` tree has three
+levels of RVT buffers (``BUFx16f`` at the root, ``BUFx4`` and ``BUFx8`` below
+it), where B0's has four with an LVT ``BUFx6f`` on the second, so every cell
+is already in its slowest flavour and no swap can add the 18 ps. The own
+check reads the same on its own timer: -16.9 / -15.8 / -14.9 ps at SS / TT /
+FF against 10 ps. A fix must lengthen the tree itself, by a buffer level at
+its root in the tree stage or by a scripted change on the routed database;
+neither was tried.
+
+The port allowances. ``make c0-allowances`` fails on this layout's gap
+(``runs/c0_port_gap.rst``): the flow read input hold at FF up to 6.4 ps
+better than the sign-off on extracted wires, against 2 ps of early inputs,
+and output hold only 12.8 ps worse, against 13 ps given back. The sign-off
+passed hold on the layout, so no hold is missed here, but the allowances must
+come from this table in the next layout.
