@@ -143,6 +143,10 @@ On the committed patches, with both change sets:
        c0-compare-control``)
      - fails on the ports, as it must
      - not run
+   * - Through placement, and the placed netlist proved equal to the RTL
+       (``make c0-equivalence``)
+     - passed; placed setup -49.7 ps (trial 3)
+     - passed; placed setup -39.4 ps, 58,799 synthesized cells
 
 A1's RTL itself, before any patch, passed the bench at 0.833 ns with the same
 figures (16 of 16 items), so the bench judges C0 unchanged.
