@@ -61,3 +61,5 @@ c0 trial 1 (first forms of the timing patches),place,4.7,0.0,,,,
 c0 trial 2 (notice and tracker patches extended),final (flow timing),21.0,0.0,7.3,0,,
 c0 trial 3 (lane compares as trees; the layout of 38603f5; runs/c0_layout.rst),final (flow timing; placed -49.7),22.9,0.0,8.5,0,0,
 signoff_c0,final (whole run of C0 at 38603f5 with --record; SIGNOFF PASS; own hclk mean and allowance checks failed),38.0,0.0,7.9,0,0,12984
+c0 hclk trial A (BUFx4 after hclk's root; allowances 7 and 12; runs/c0_hclk_trials.rst),final (sign-off slack and electrical only; own hclk mean +12.5 ps at SS),33.8,0.0,8.7,0,,
+c0 hclk trial B (BUFx16f after hclk's root; allowances 7 and 12; not landed),final (sign-off slack and electrical only; own hclk mean -1.3 / -3.8 / -4.7 ps),33.8,0.0,8.7,0,,
