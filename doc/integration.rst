@@ -55,11 +55,15 @@ Software
 Before enabling DMA, software waits for ``STATUS.READY`` and writes
 ``TAG_BASE`` with the base of the memory tag table (one bit per 16-byte
 granule, bit ``(h >> 4) mod 8`` of byte ``TAG_BASE + (h >> 7)`` for byte
-address ``h``). To revoke, software clears the memory tags of the revoked
-capabilities, writes ``SWEEP_BASE`` and ``SWEEP_TOP``, writes 1 to
-``SWEEP_START``, and waits for ``SWEEP_DONE`` (or the interrupt) before it
-reuses the memory. The error log is read from ``ERR_INFO`` to
-``ERR_HANDLE_HI`` and freed by writing 1 to ``ERR_RELEASE``.
+address ``h``). A ``TAG_BASE`` write does not drop the cached tag-bit lines.
+A line read from the old table stays in use until it is replaced, or a
+sweep, a notice at its index or a core reset drops it.
+To revoke, software clears the memory tags of the revoked capabilities, writes
+``SWEEP_BASE`` and ``SWEEP_TOP``, writes 1 to ``STATUS.SWEEP_DONE``, writes 1
+to ``SWEEP_START``, and waits for ``SWEEP_DONE`` (or the interrupt) before it
+reuses the memory. It starts a sweep only once the previous one is done. The
+error log is read from ``ERR_INFO`` to ``ERR_HANDLE_HI`` and freed by writing
+1 to ``ERR_RELEASE``.
 
 Clocks
 ------
@@ -70,7 +74,7 @@ clock pins; its insertion delay from the pin is at most 450 ps at the slow
 corner.
 
 Hold at the fast corner has 6.1 ps of margin inside the block in A0 and A1,
-9.7 ps in B0 and 7.9 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
+12.9 ps in B0 and 7.9 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
 arrival at its pins, check hold on the block's registers there too.
 
 Scan

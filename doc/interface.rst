@@ -101,7 +101,9 @@ is the deny flag and bits 2:0 are the reason. A granted request has verdict
        not OKAY).
    * - FORMAT
      - 2
-     - The exponent is over 50, or the handle is not 16-byte aligned.
+     - The exponent is over 50, or the handle is not 16-byte aligned. An
+       unaligned handle is validated as the 16-byte granule that holds it, so
+       it gives TAG when that capability is not valid and FORMAT otherwise.
    * - BURST
      - 3
      - The burst type is 3, or a WRAP burst has a length other than 2, 4, 8 or
@@ -215,7 +217,10 @@ A miss is validated in memory. The capability is valid when the tag bit of its
 capability. The tag bit of the granule at byte address ``h`` is bit
 ``(h >> 4) mod 8`` of the byte at ``TAG_BASE + (h >> 7)``. The unit reads it
 through a tag-bit cache of 64-bit lines (one line covers 1 KiB of memory)
-filled over the fill master. A valid capability is installed in the cache.
+filled over the fill master. A ``TAG_BASE`` write does not drop the cached
+tag-bit lines. A line read from the old table stays in use until it is
+replaced, or a sweep, a notice at its index or a core reset drops it. A
+valid capability is installed in the cache.
 The request then replays and receives its verdict; a capability that is not
 valid gives the TAG verdict.
 
@@ -228,7 +233,9 @@ The fill master issues single 16-byte reads (``ARLEN`` 0, ``ARSIZE`` 4,
 ``TAG_BASE + (h >> 10) * 8`` rounded down to 16 bytes (the line is the half
 selected by bit 3 of that address); ID 1 reads the capability at the handle.
 At most one read of each ID is outstanding. ``memfill_rready`` is high
-whenever the core is out of reset.
+whenever the core is out of reset. A validation that misses the tag-bit cache
+reads the capability beside the line, so an ID 1 read can reach the port after
+its request has been answered.
 
 Tag invalidation
 ~~~~~~~~~~~~~~~~
@@ -270,7 +277,10 @@ The sweep is done, and sets ``SWEEP_DONE``, when its walk has ended, every
 request admitted before the walk ended has left the unit on the memory side,
 and no marked burst is still live. After done, no request is granted under
 an invalidated capability unless it is validated again from memory. A start
-while the sweep is busy is ignored and sets ``SWEEP_IGNORED``.
+while the sweep is busy is ignored and sets ``SWEEP_IGNORED``. A start does not
+clear ``SWEEP_DONE``. ``SWEEP_BUSY`` is high from a taken start until the sweep
+is done, and falls one cycle before ``SWEEP_DONE`` is set. A start from that
+cycle on is taken.
 
 Burst completions
 -----------------
@@ -342,6 +352,10 @@ then lies:
 * no earlier than *t*\ :sub:`e` - 5 ``hclk`` - 1 cycle and earlier than
   *t*\ :sub:`e` - 3 ``hclk`` - 1 cycle, in every case.
 
+A core read samples its register in its cycle *P*. The bounds are a write's,
+except that the first counts from *t*\ :sub:`a` + 1 ``hclk`` (a read raises its
+request one ``hclk`` sooner).
+
 These bounds allow each synchronizer one cycle more than its two flip-flops.
 For a denial whose log cycle begins at the edge *d*, they give the outcomes
 below. Where both bounds are known, either one that fixes the outcome holds.
@@ -385,10 +399,12 @@ The other registers belong to the core: an access to them takes a few cycles
 of both clocks, and gets an ERROR response while the core is in reset or in
 its reset walk, and for up to four ``hclk`` cycles after ``STATUS.READY``
 rises, while the slave learns of it through a synchronizer. Unlisted offsets
-read 0 and ignore writes. A core access takes 5 to 9 ``hclk`` wait states.
-When the slave has been idle for at least 8 ``hclk`` cycles, a core read takes
-exactly 5 wait states and a core write 6, because the write data is
-registered before the request is raised.
+read 0 and ignore writes. They are served by the core like its registers. A
+core access takes 5 to 9 ``hclk`` wait states. When the slave has been idle for
+at least 8 ``hclk`` cycles, a core read takes exactly 5 wait states and a core
+write 6, because the write data is registered before the request is raised.
+The wait-state counts hold at the rated clocks (``clk_core`` at 1.1 GHz,
+1.2 GHz in C0, ``hclk`` at 500 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +484,10 @@ registered before the request is raised.
      - 0 RELEASE
 
 The sweep copies its range at the start, so writes to the range registers
-while it is busy do not change it. ``ahb_irq`` is high while
-``SWEEP_DONE & IRQ_SWEEP_EN`` or ``ERR_VALID & IRQ_ERR_EN`` holds, a few
-``hclk`` cycles late.
+while it is busy do not change it. While the log is empty, ``ERR_INFO`` to
+``ERR_HANDLE_HI`` read 0. ``ahb_irq`` is high while
+``SWEEP_DONE & IRQ_SWEEP_EN`` or ``ERR_VALID & IRQ_ERR_EN`` holds, within one
+``clk_core`` cycle and three ``hclk`` cycles.
 
 Resets
 ------
@@ -697,9 +714,13 @@ Where requests meet
        read to the commit, the commit cycle included, makes it a miss. A
        write after the commit does not change the verdict.
    * - Sweep start against a lookup in flight
-     - A lookup that read in an earlier epoch than its commit is a miss.
+     - A lookup that read in an earlier epoch than its commit is a miss. The
+       epoch advances at the end of cycle *P* + 1 of the ``SWEEP_START``
+       write.
    * - Sweep and reset walk on one index
      - Cannot happen: a sweep can only be started once the walk has ended.
+   * - Sweep done and a write of 1 to ``SWEEP_DONE`` in one cycle
+     - The bit stays set. So does ``SWEEP_IGNORED`` against its clear.
    * - Fill against tag-bit flush or tag invalidation
      - A fill from an earlier epoch, or of a line invalidated while in flight,
        is not installed. No fill is installed while the flush runs.
@@ -720,7 +741,7 @@ Where requests meet
    * - Denial in the cycle in which a release reaches the log
      - The log is emptied and the denial is not logged. A1: it sets
        ``ERR_OVERFLOW``, because the flag is set from the log's state before
-       the release.
+       the release. An empty log logs the denial.
    * - Release or overflow clear against a denial, at the ports
      - The outcome is fixed outside a window of a few cycles around the
        write and free inside it, as *Overflow flag* gives. A denial is never

@@ -192,9 +192,9 @@ it is not a miss against the plan.
      - 1,312, of which 60% (787) are budgeted
    * - Spare cells
      - 3% of the cell area in 29 groups: two rows of 13 at a quarter and
-       three quarters of the height, 36 um apart, and one group beside each
-       lane and the error log
-     - farthest core point 28.8 um planned, 28.1 um measured
+       three quarters of the height, 31.4 um apart (the 408 um core at the
+       32 um pitch setting), and one group beside each lane and the error log
+     - farthest core point 27.4 um planned, 28.1 um measured
 
 Floorplan
 ---------
