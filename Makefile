@@ -96,7 +96,7 @@ readme-picture: picture
 	cp $(FLOW_BUILD)/final.png doc/images/dorsten_cbu.png
 
 # everything that CI runs
-ci: check-release-inputs test-model signoff-ci lane-checks proof-credit ci-flow check-floorplan equivalence signoff-early c0-ci c0-compare c0-compare-control \
+ci: check-release-inputs test-model signoff-ci lane-checks proof-credit reset-response-check ci-flow check-floorplan equivalence signoff-early c0-ci c0-compare c0-compare-control \
   c0-compare-tree c0-compare-tree-control c0-tracker-cosim c0-tracker-cosim-control
 
 clean:

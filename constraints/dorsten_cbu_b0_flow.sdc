@@ -95,7 +95,7 @@ proc set_output_delay {args} {
   port_delay_per_side ::block_set_output_delay -1 {*}$args
 }
 try {
-  source [file join [file dirname [info script]] dorsten_cbu.sdc]
+  source [file join [file dirname [info script]] dorsten_cbu_a1.sdc]
 } finally {
   rename set_input_delay {}
   rename set_output_delay {}

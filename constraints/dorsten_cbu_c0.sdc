@@ -14,3 +14,6 @@ if {$c0_count != 4} {
   error "C0 constraints: 909 appears $c0_count times in $c0_block_sdc, not 4"
 }
 uplevel #0 $c0_text
+
+# reset path of the AHB-Lite slave's mended outputs
+source [file join [file dirname [info script]] ahb_reset_response.sdc]

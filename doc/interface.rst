@@ -510,7 +510,11 @@ ends with ERROR, or with OKAY if it completed first.
 
 ``hresetn`` must be held low for at least 8 ``hclk`` cycles. It resets the
 AHB-Lite slave only: the core keeps checking requests, and its registers keep
-their values. An AHB access cut by ``hresetn`` has no effect on the core
+their values. From its assertion until the slave leaves reset,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A0 misses this: it
+drives both from registers, so they keep their values from the assertion
+until the next ``hclk`` rising edge, and hold whatever those registers
+powered up with until the first edge. An AHB access cut by ``hresetn`` has no effect on the core
 unless the core had already performed it. The slave leaves reset on the
 second ``hclk`` rising edge after ``hresetn`` rises, through its synchronizer,
 so the AHB-Lite master must start no transfer before the third edge. An

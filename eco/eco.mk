@@ -6,7 +6,9 @@ A1_CHANGES ?= change1 change2
 A1_BUILD ?= build/a1
 A1_SOURCE = $(A1_BUILD)/src
 A1_DESIGN = $(A1_BUILD)/design.json
-A1_PATCHES = $(foreach change,$(A1_CHANGES),$(sort $(wildcard eco/$(change)_*.patch)))
+# The AHB-Lite slave's reset response is mended in every change set, after the changes
+A1_MENDS := reset_response
+A1_PATCHES = $(foreach change,$(A1_CHANGES) $(A1_MENDS),$(sort $(wildcard eco/$(change)_*.patch)))
 A1_INPUTS = design.json $(sort $(shell find rtl tb tests -type f))
 # the RTL files of the patched copy, read once it is built
 A1_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(A1_DESIGN)'))['files']))")
@@ -23,7 +25,7 @@ $(A1_BUILD)/source.inputs: FORCE
 	@$(STAMP) $@ $(A1_INPUTS) $(A1_PATCHES) eco/eco.mk eco/a1_design.py --text "$(A1_CHANGES)"
 
 $(A1_DESIGN): $(A1_BUILD)/source.inputs
-	@for change in $(A1_CHANGES); do \
+	@for change in $(A1_CHANGES) $(A1_MENDS); do \
 	  ls eco/$${change}_*.patch > /dev/null 2>&1 || { echo "a1: no patch for $$change in eco/"; exit 1; }; \
 	done
 	rm -rf $(A1_SOURCE) $@
@@ -34,12 +36,12 @@ $(A1_DESIGN): $(A1_BUILD)/source.inputs
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(A1_SOURCE) < $$patch \
 	    || { echo "a1: $$patch does not apply to the A0 tree"; exit 1; }; \
 	done
-	$(PYTHON) eco/a1_design.py --source $(A1_SOURCE) --out $@ --changes "$(A1_CHANGES)"
+	$(PYTHON) eco/a1_design.py --source $(A1_SOURCE) --out $@ --changes "$(A1_CHANGES) $(A1_MENDS)"
 
 # Synthesis of the A1 RTL by the flow's own stage, for the sign-off's equivalence
 # with the layout after the ECO
 a1-synth: $(A1_DESIGN)
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(A1_BUILD) FLOW_RTL="$(A1_RTL)"
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(A1_BUILD) FLOW_RTL="$(A1_RTL)" FLOW_SDC=$(A1_SDC)
 
 # A netlist against the A1 RTL, in the same job as the placed netlist against A0
 A1_EQUIV_DIR = $(realpath $(A1_BUILD))/equivalence
@@ -66,3 +68,32 @@ a1-equivalence: a1-synth
 a1-bench: $(A1_DESIGN)
 	signoff run signoff/dorsten_cbu_a1.toml --only lock,design,bench -D a1=$(A1_BUILD) \
 	  -j $(THREADS) --out $(BUILD)/signoff/a1
+
+# The bench's check of the slave's outputs in reset, on the A1 copy with the mend and on
+# the same copy with the mend's RTL patch taken back: the resets run must pass on the first
+# and fail on the second with the check's own message
+RESET_RESPONSE_BUILD = $(abspath $(A1_BUILD))/reset_response
+RESET_RESPONSE_MISS := ahb_hreadyout 0 just after hresetn was asserted
+
+.PHONY: reset-response-check
+
+reset-response-check: $(A1_DESIGN)
+	@rm -rf $(RESET_RESPONSE_BUILD) && mkdir -p $(RESET_RESPONSE_BUILD)
+	cp -r $(A1_SOURCE) $(RESET_RESPONSE_BUILD)/unmended
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(RESET_RESPONSE_BUILD)/unmended < eco/reset_response_rtl.patch
+	@for tree in mended unmended; do \
+	  root=$(abspath $(A1_SOURCE)); \
+	  if [ $$tree = unmended ]; then root=$(RESET_RESPONSE_BUILD)/unmended; fi; \
+	  (cd $$root && $(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))") \
+	    | sed "s|^|$$root/|" > $(RESET_RESPONSE_BUILD)/$$tree.f; \
+	  echo "reset response: resets run on the $$tree RTL"; \
+	  (cd $$root && $(call SIM_RUN,$(RESET_RESPONSE_BUILD)/$$tree.f,dorsten_cbu_tb) +test=resets) \
+	    > $(RESET_RESPONSE_BUILD)/$$tree.log 2>&1; \
+	  echo "reset response: exit $$?, $$(grep -c '$(RESET_RESPONSE_MISS)' $(RESET_RESPONSE_BUILD)/$$tree.log) misses, $$(grep -c '^BENCH PASS' $(RESET_RESPONSE_BUILD)/$$tree.log) passes"; \
+	done
+	@grep -q '^BENCH PASS' $(RESET_RESPONSE_BUILD)/mended.log && ! grep -q '$(RESET_RESPONSE_MISS)' $(RESET_RESPONSE_BUILD)/mended.log \
+	  || { echo "reset response: the resets run failed on the mended RTL, see $(RESET_RESPONSE_BUILD)/mended.log"; exit 1; }
+	@grep -q '$(RESET_RESPONSE_MISS)' $(RESET_RESPONSE_BUILD)/unmended.log && ! grep -q '^BENCH PASS' $(RESET_RESPONSE_BUILD)/unmended.log \
+	  || { echo "reset response: the resets run did not fail on the unmended RTL, see $(RESET_RESPONSE_BUILD)/unmended.log"; exit 1; }
+	@grep -m1 '$(RESET_RESPONSE_MISS)' $(RESET_RESPONSE_BUILD)/unmended.log
+	@echo "reset response: passed with the mend, failed without it"

@@ -12,6 +12,11 @@ A1_ORDER := $(filter change2,$(A1_CHANGES)) $(filter change1,$(A1_CHANGES))
 ifneq ($(words $(A1_ORDER)),$(words $(A1_CHANGES)))
   $(error A1_CHANGES may hold only change1 and change2, not "$(A1_CHANGES)")
 endif
+# the mends that every change set carries, made after the changes
+A1_STAGES := $(A1_ORDER) $(A1_MENDS)
+# constraints of the layouts with the AHB-Lite slave's reset response mended
+A1_SDC := constraints/dorsten_cbu_a1.sdc
+A1_SDC_INPUTS := $(A1_SDC) constraints/dorsten_cbu.sdc constraints/ahb_reset_response.sdc
 
 # Routing layers of the changed nets, and the layer below them, which keeps every wire
 A1_BELOW_LAYER := M1
@@ -29,40 +34,47 @@ A1_ENV = $(LATE_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) RESULTS_DIR=$(CURDIR)
   ECO_REPEAT_REACH=$(A1_REPEAT_REACH) \
   ECO_MIN_LAYER=$(A1_MIN_LAYER) ECO_MAX_LAYER=$(A1_MAX_LAYER) $(ROUTE_ENV)
 A1_COMMON := $(LATE_COMMON) flow/a1.mk tools/eco.mk $(PNR_ECO_HOOKS)
+# The stages from the first mend on time the layout with A1's constraints. The changes' stages
+# keep the block's, as when they were released.
+A1_MEND_ENV = $(A1_ENV) SDC_FILE=$(CURDIR)/$(A1_SDC)
+A1_MEND_COMMON := $(A1_COMMON) $(A1_SDC_INPUTS)
 
 # Input database of each stage: the change before it, or the A0 layout
 A1_INPUT_change2 := $(A1_START)
 A1_INPUT_change1 := $(if $(filter change2,$(A1_ORDER)),$(A1_FLOW_BUILD)/eco_change2.odb,$(A1_START))
-A1_INPUT_final := $(if $(A1_ORDER),$(A1_FLOW_BUILD)/eco_$(lastword $(A1_ORDER)).odb,$(A1_START))
+A1_INPUT_reset_response := $(if $(A1_ORDER),$(A1_FLOW_BUILD)/eco_$(lastword $(A1_ORDER)).odb,$(A1_START))
+A1_INPUT_final := $(if $(A1_STAGES),$(A1_FLOW_BUILD)/eco_$(lastword $(A1_STAGES)).odb,$(A1_START))
 
-# Run one A1 stage: $(1) script, $(2) input database, $(3) stage name
+# Run one A1 stage: $(1) script, $(2) input database, $(3) stage name, $(4) its environment
 define a1_stage
 	@echo "a1: $(3)"
 	@mkdir -p $(A1_FLOW_BUILD)
 	@rm -f $(A1_FLOW_BUILD)/$(3).odb $(A1_FLOW_BUILD)/$(3).def
-	@$(A1_ENV) STAGE_INPUT=$(realpath $(2)) $(PNR_ECO_RUN) $(FLOW_SCRIPTS)/$(1).tcl > $(A1_FLOW_BUILD)/$(3).log 2>&1 \
+	@$(4) STAGE_INPUT=$(realpath $(2)) $(PNR_ECO_RUN) $(FLOW_SCRIPTS)/$(1).tcl > $(A1_FLOW_BUILD)/$(3).log 2>&1 \
 	  || { tail -20 $(A1_FLOW_BUILD)/$(3).log; echo "a1: $(3) failed, see $(A1_FLOW_BUILD)/$(3).log"; exit 1; }
 	@grep -h "^stage \|^eco: \|^The run ends" $(A1_FLOW_BUILD)/$(3).log || true
 endef
 
 .PHONY: a1 a1-timing
 
-# One stage a change, each on the database of the one before
+# One stage a change or mend, each on the database of the one before: $(1) its name,
+# $(2) and $(3) the names of its environment and stamped files
 define a1_change
 $(A1_FLOW_BUILD)/eco_$(1).inputs: FORCE $(A1_INPUT_$(1)) $$(filter $(FLOW_BUILD)/kit/%,$$(FLOW_FAST_LIBS))
 	@mkdir -p $(A1_FLOW_BUILD)
-	@$$(STAMP) $$@ $(A1_INPUT_$(1)) $$(A1_COMMON) $(FLOW_SCRIPTS)/eco_$(1).tcl $(FLOW_SCRIPTS)/eco_spares.tcl --text "$$(A1_ENV)" "$$(PNR_VERSION)"
+	@$$(STAMP) $$@ $(A1_INPUT_$(1)) $$($(3)) $(FLOW_SCRIPTS)/eco_$(1).tcl $(FLOW_SCRIPTS)/eco_spares.tcl --text "$$($(2))" "$$(PNR_VERSION)"
 
 $(A1_FLOW_BUILD)/eco_$(1).odb: $(A1_FLOW_BUILD)/eco_$(1).inputs
-	$$(call a1_stage,eco_$(1),$(A1_INPUT_$(1)),eco_$(1))
+	$$(call a1_stage,eco_$(1),$(A1_INPUT_$(1)),eco_$(1),$$($(2)))
 endef
-$(foreach change,$(A1_ORDER),$(eval $(call a1_change,$(change))))
+$(foreach change,$(A1_ORDER),$(eval $(call a1_change,$(change),A1_ENV,A1_COMMON)))
+$(foreach mend,$(A1_MENDS),$(eval $(call a1_change,$(mend),A1_MEND_ENV,A1_MEND_COMMON)))
 
 # Timing of each database, the start included, at one corner and mode a session,
 # because with several corners loaded the fast view takes the slow delays
 A1_TIMING_CORNERS := SS FF
 A1_TIMING_MODES := func shift
-A1_TIMING_STAGES := start $(addprefix eco_,$(A1_ORDER)) final
+A1_TIMING_STAGES := start $(addprefix eco_,$(A1_STAGES)) final
 # further pins whose worst paths the reports give, such as the loads of a changed net
 A1_TIMING_THROUGH ?=
 A1_TIMING_REPORTS := $(foreach stage,$(A1_TIMING_STAGES),$(foreach corner,$(A1_TIMING_CORNERS),\
@@ -72,9 +84,9 @@ a1-timing: $(A1_TIMING_REPORTS)
 
 # $(1) stage, $(2) its database
 define a1_timing
-$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS)
+$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS) $(A1_SDC_INPUTS)
 	@mkdir -p $(A1_FLOW_BUILD)
-	@$$(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) STAGE_INPUT=$$(realpath $(2)) \
+	@$$(FLOW_ENV) SDC_FILE=$(CURDIR)/$(A1_SDC) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) STAGE_INPUT=$$(realpath $(2)) \
 	  TIMING_CORNER=$$(word 1,$$(subst _, ,$$*)) TIMING_MODE=$$(word 2,$$(subst _, ,$$*)) \
 	  TIMING_LIBS="$$(call corner_libs,$$(word 1,$$(subst _, ,$$*)))" TIMING_REPORT=$(CURDIR)/$$@ \
 	  TIMING_PATHS=$(CURDIR)/$$(@:.rpt=.paths) TIMING_THROUGH="$$(A1_TIMING_THROUGH)" \
@@ -88,10 +100,10 @@ $(foreach stage,$(filter-out start,$(A1_TIMING_STAGES)),$(eval $(call a1_timing,
 # Final database, DEF and netlist of A1
 $(A1_FLOW_BUILD)/final.inputs: FORCE $(A1_INPUT_final) $(filter $(FLOW_BUILD)/kit/%,$(FLOW_FAST_LIBS))
 	@mkdir -p $(A1_FLOW_BUILD)
-	@$(STAMP) $@ $(A1_INPUT_final) $(A1_COMMON) $(FLOW_SCRIPTS)/a1_final.tcl --text "$(A1_ENV)" "$(PNR_VERSION)"
+	@$(STAMP) $@ $(A1_INPUT_final) $(A1_MEND_COMMON) $(FLOW_SCRIPTS)/a1_final.tcl --text "$(A1_MEND_ENV)" "$(PNR_VERSION)"
 
 $(A1_FLOW_BUILD)/final.odb: $(A1_FLOW_BUILD)/final.inputs
-	$(call a1_stage,a1_final,$(A1_INPUT_final),final)
+	$(call a1_stage,a1_final,$(A1_INPUT_final),final,$(A1_MEND_ENV))
 
 $(A1_FLOW_BUILD)/final.def $(A1_FLOW_BUILD)/final.v: $(A1_FLOW_BUILD)/final.odb
 

@@ -60,11 +60,11 @@ B0_SCAN_BUCKET := 0
 B0_SPARE_SHARE := 0.034
 
 # The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
-B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" \
+B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" FLOW_SDC=$(A1_SDC) \
   CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
-    $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(FLOW_SDC) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_hooks.tcl \
+    $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(A1_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_hooks.tcl \
   CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV)' \
-  SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
+  SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW) VIEW_SDC_FILES="$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))"
 
 .PHONY: b0 b0-picture b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
   a0-clock-means a0-flow-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-port-gap b0-views signoff-b0

@@ -14,7 +14,7 @@ C0_PATCHES = $(sort $(wildcard eco/c0_*.patch)) $(if $(filter change1,$(C0_CHANG
 C0_PERIOD_NS := 0.833
 # C0's constraints: the block's, with clk_core at 833 ps
 C0_SDC := constraints/dorsten_cbu_c0.sdc
-C0_SDC_INPUTS := $(C0_SDC) $(FLOW_SDC)
+C0_SDC_INPUTS := $(C0_SDC) $(FLOW_SDC) constraints/ahb_reset_response.sdc
 
 .PHONY: c0-b0-paths c0-place-paths c0-source c0-a1-source c0-bench
 
@@ -74,13 +74,32 @@ c0-place-paths: $(C0_BUILD)/paths/place_SS.txt scripts/c0_path_table.py
 # Layout: B0's flow and tree settings, at C0's constraints. From the tree on, the port
 # budgets count from each corner's own mean, as in B0.
 C0_FLOW_SDC := constraints/dorsten_cbu_c0_flow.sdc
+# A clock whose mean arrival at SS is still more than C0_LENGTHEN_TOLERANCE ps short of A0's
+# after the routed flavour restore gets one C0_LENGTHEN_CELL after its root buffer. The
+# root's own cell adds about 26 ps to hclk, within the restore's reach; a BUFx4 driving the
+# root's long branch nets added 58 ps (runs/c0_hclk_trials.rst).
+C0_LENGTHEN_CELL := BUFx16f_ASAP7_75t_R
+C0_LENGTHEN_TOLERANCE := 5
+C0_ROUTE_ENV = CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV) \
+  C0_LENGTHEN_CELL=$(C0_LENGTHEN_CELL) C0_LENGTHEN_TOLERANCE=$(C0_LENGTHEN_TOLERANCE)
 C0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(C0_BUILD) FLOW_RTL="$$($(C0_RTL_LIST))" FLOW_SDC=$(C0_SDC) \
   B0_FLOW_SDC=$(C0_FLOW_SDC) \
   CTS_SCRIPT=c0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_cts.tcl $(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
     $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(C0_FLOW_SDC) $(B0_FLOW_SDC) \
-    $(C0_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_hooks.tcl \
-  CTS_ENV='$$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$$(B0_LATE_DONT_USE)" $$(B0_SDC_ENV)' \
+    $(C0_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=$(C0_HOOKS) \
+  CTS_ENV='$$(B0_CTS_ENV)' ROUTE_ENV='$$(C0_ROUTE_ENV)' \
   SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW)
+C0_HOOKS := tools/pnr_c0_hooks.tcl
+
+# The routed stages' own stamps hold neither the settings that they are given beyond the
+# flow's nor the scripts that only the hooks read, so these redo them when either changes
+C0_ROUTED_SOURCES := $(addprefix $(FLOW_SCRIPTS)/,c0_clocks.tcl b0_routed.tcl b0_clocks.tcl b0_band.tcl) \
+  $(C0_HOOKS) tools/pnr_b0_hooks.tcl $(C0_FLOW_SDC) constraints/dorsten_cbu_b0_flow.sdc constraints/dorsten_cbu_a1.sdc $(C0_SDC_INPUTS)
+$(C0_BUILD)/routed.inputs: FORCE
+	@mkdir -p $(C0_BUILD)
+	@$(STAMP) $@ $(C0_ROUTED_SOURCES) --text "$(C0_ROUTE_ENV)"
+
+$(C0_BUILD)/route.odb $(C0_BUILD)/eco.odb $(C0_BUILD)/final.odb: $(C0_BUILD)/routed.inputs
 
 .PHONY: c0 c0-place c0-equivalence c0-early c0-ci c0-picture
 
@@ -156,8 +175,11 @@ c0-reports: c0
 
 # The flow's and the sign-off's slacks on the worst port paths of the final layout, and the
 # flow's allowances held against them
+# C0_SIGNOFF_OUT names the folder of a sign-off run given its own --out, such as one of the
+# slack check alone
+C0_SIGNOFF_OUT ?= $(BUILD)/signoff/dorsten_cbu_c0
 c0-port-gap: c0
-	@$(C0_MAKE) port-gap PORT_GAP_LAYOUT=$(C0_BUILD)/final.odb PORT_GAP_SIGNOFF=$(BUILD)/signoff/dorsten_cbu_c0 \
+	@$(C0_MAKE) port-gap PORT_GAP_LAYOUT=$(C0_BUILD)/final.odb PORT_GAP_SIGNOFF=$(C0_SIGNOFF_OUT) \
 	  PORT_GAP_SDC=$(C0_FLOW_SDC) PORT_GAP_HOOKS=tools/pnr_b0_hooks.tcl PORT_GAP_DIR=$(C0_BUILD)/port_gap
 
 c0-allowances: c0-port-gap
@@ -181,7 +203,7 @@ $(C0_VIEW_SDC): $(C0_SDC_INPUTS)
 	@count=$$(grep -ow 909 $(FLOW_SDC) | wc -l); \
 	test "$$count" = 4 || { echo "c0: 909 appears $$count times in $(FLOW_SDC), not 4"; exit 1; }
 	{ echo "# C0's constraints as one file without driving cells, written by flow/c0.mk for the views"; \
-	  sed 's/\b909\b/833/g' $(FLOW_SDC) | grep -v "^ *set_driving_cell"; } > $@
+	  sed 's/\b909\b/833/g' $(FLOW_SDC) | grep -v "^ *set_driving_cell"; cat constraints/ahb_reset_response.sdc; } > $@
 endif
 
 # Renew the integration notes' list of C0's moved ports from the last comparison

@@ -6,9 +6,12 @@ include tools/views.mk
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
 corner_libs = $(call cell_libs,$(FLOW_LATE_VTS),$(1)) $(FLOW_MACRO_LIBS)
+# the constraints that the views of FLOW_BUILD copy, as files that read no others
+VIEW_SDC_FILES ?= $(FLOW_SDC)
 VIEW_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/views.mk $(PNR_LATE_HOOKS)
 
-# Views of one layout: $(1) target, $(2) build folder with final.odb, final.v and final.gds.
+# Views of one layout: $(1) target, $(2) build folder with final.odb, final.v and final.gds,
+# $(3) its constraints as files that read no others.
 # The sessions' SDC_FILE names the constraints without driving cells too, because B0's
 # hooks read SDC_FILE again once the wires are extracted.
 define view_rules
@@ -19,9 +22,9 @@ $(1): $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(FLOW_DESIGN)_$(corner).lib) 
 	cp $(2)/final.gds $(2)/views/$(FLOW_DESIGN).gds
 	@ls $(2)/views
 
-$(2)/views/no_driver.sdc: $(FLOW_SDC)
+$(2)/views/no_driver.sdc: $(3)
 	@mkdir -p $(2)/views
-	grep -v "^ *set_driving_cell" $$< > $$@
+	cat $(3) | grep -v "^ *set_driving_cell" > $$@
 
 $(2)/views/$(FLOW_DESIGN)_%.lib: $(2)/final.odb $(2)/views/no_driver.sdc $(VIEW_INPUTS)
 	$$(FLOW_ENV) SDC_FILE=$(CURDIR)/$(2)/views/no_driver.sdc FLOW_HOOKS=$(CURDIR)/$(PNR_LATE_HOOKS) NUM_CORES=$(VIEW_THREADS) STAGE_INPUT=$(CURDIR)/$(2)/final.odb \
@@ -38,5 +41,5 @@ $(2)/views/$(FLOW_DESIGN)_shift.sdc: $(2)/final.odb $(2)/views/no_driver.sdc $(V
 	@grep "^views:" $(2)/views/views_shift.log
 endef
 
-$(eval $(call view_rules,views,$(FLOW_BUILD)))
-$(eval $(call view_rules,a1-views,$(A1_FLOW_BUILD)))
+$(eval $(call view_rules,views,$(FLOW_BUILD),$(VIEW_SDC_FILES)))
+$(eval $(call view_rules,a1-views,$(A1_FLOW_BUILD),$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))))

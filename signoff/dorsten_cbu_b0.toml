@@ -22,11 +22,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/dorsten_cbu.sdc"]
+sdc = ["constraints/dorsten_cbu_a1.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dorsten_cbu.sdc"]
+sdc = ["constraints/dorsten_cbu_a1.sdc"]
 
 # Macros with the project's simulation models
 [[macro]]
