@@ -80,6 +80,15 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "the synchronized core reset asserts asynchronously into the synchronous resets of the core's flip-flops and is held for at least 8 cycles, so a flip-flop that samples the assertion late is reset on the next edge; the release is synchronous"
 
+# Synthesis builds the test-mode select of the slave's reset synchronizer as a gate whose
+# consensus term the case analysis cannot block, so the raw reset reaches the slave's
+# registers in the netlist as the core's does
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the synchronized AHB reset asserts asynchronously into the synchronous resets of the slave's flip-flops and is held for at least 8 hclk cycles, so a flip-flop that samples the assertion late is reset on the next edge; the release is synchronous"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.hs_req", "u_ahb.hs_ahb_alive", "u_regs.hs_ack", "u_regs.hs_core_ready", "u_regs.hs_irq"]
