@@ -650,7 +650,7 @@ def read_sdc(path):
         raise LibertyError(f"no constraints file {path}")
     log(f"reading constraints {path}")
     sdc = {"path": path, "clocks": {}, "inputs": {}, "outputs": {}, "loads": {}, "max_delays": [],
-           "hold_false": set(), "derates": {}}
+           "hold_false": set(), "setup_false": set(), "derates": {}}
     commands = []
     pending = ""
     start = 0
@@ -741,8 +741,13 @@ def read_sdc(path):
         elif name == "set_false_path":
             options, positional = command_options(words, where, ("-hold", "-setup"), ("-from", "-to"))
             ports = object_names(options.get("-from", ""), "ports")
+            ends = object_names(options.get("-to", ""), "ports")
             if ports and not options.get("-hold"):
-                raise LibertyError(f"{where}: a setup false path from ports is not parsed")
+                # only a setup false path between named ports, which leaves those port pairs unbudgeted
+                if not ends or options.get("-setup") is not True:
+                    raise LibertyError(f"{where}: a setup false path from ports other than to named ports is not parsed")
+                sdc["setup_false"].update((start, end) for start in ports for end in ends)
+                continue
             sdc["hold_false"].update(ports)
         else:
             raise LibertyError(f"{where}: command {name} is not parsed")
@@ -932,6 +937,8 @@ class Budgets:
             bounds = [bound for ports, bound in self.sdc["max_delays"] if related in ports]
             if early and related in self.sdc["hold_false"]:
                 return None, f"no hold check from {related}"
+            if not early and (related, port) in self.sdc["setup_false"]:
+                return None, f"no setup check from {related} (false path)"
             if early or not bounds or output is None:
                 return None, f"no budget from {related}"
             return min(bounds) - output["max"] - value, None
