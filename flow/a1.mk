@@ -14,7 +14,9 @@ ifneq ($(words $(A1_ORDER)),$(words $(A1_CHANGES)))
 endif
 # the mends that every change set carries, made after the changes
 A1_STAGES := $(A1_ORDER) $(A1_MENDS)
-# constraints of the layouts with the AHB-Lite slave's reset response mended
+# Constraints of the netlists synthesized from A1's RTL with the reset response mended. The
+# layout of A1 keeps A0's netlist, whose reset synchronizer gives hresetn no path to the
+# outputs, so it keeps the block's constraints.
 A1_SDC := constraints/dorsten_cbu_a1.sdc
 A1_SDC_INPUTS := $(A1_SDC) constraints/dorsten_cbu.sdc constraints/ahb_reset_response.sdc
 
@@ -34,10 +36,6 @@ A1_ENV = $(LATE_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) RESULTS_DIR=$(CURDIR)
   ECO_REPEAT_REACH=$(A1_REPEAT_REACH) \
   ECO_MIN_LAYER=$(A1_MIN_LAYER) ECO_MAX_LAYER=$(A1_MAX_LAYER) $(ROUTE_ENV)
 A1_COMMON := $(LATE_COMMON) flow/a1.mk tools/eco.mk $(PNR_ECO_HOOKS)
-# The stages from the first mend on time the layout with A1's constraints. The changes' stages
-# keep the block's, as when they were released.
-A1_MEND_ENV = $(A1_ENV) SDC_FILE=$(CURDIR)/$(A1_SDC)
-A1_MEND_COMMON := $(A1_COMMON) $(A1_SDC_INPUTS)
 
 # Input database of each stage: the change before it, or the A0 layout
 A1_INPUT_change2 := $(A1_START)
@@ -68,7 +66,7 @@ $(A1_FLOW_BUILD)/eco_$(1).odb: $(A1_FLOW_BUILD)/eco_$(1).inputs
 	$$(call a1_stage,eco_$(1),$(A1_INPUT_$(1)),eco_$(1),$$($(2)))
 endef
 $(foreach change,$(A1_ORDER),$(eval $(call a1_change,$(change),A1_ENV,A1_COMMON)))
-$(foreach mend,$(A1_MENDS),$(eval $(call a1_change,$(mend),A1_MEND_ENV,A1_MEND_COMMON)))
+$(foreach mend,$(A1_MENDS),$(eval $(call a1_change,$(mend),A1_ENV,A1_COMMON)))
 
 # Timing of each database, the start included, at one corner and mode a session,
 # because with several corners loaded the fast view takes the slow delays
@@ -84,9 +82,9 @@ a1-timing: $(A1_TIMING_REPORTS)
 
 # $(1) stage, $(2) its database
 define a1_timing
-$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS) $(A1_SDC_INPUTS)
+$(A1_FLOW_BUILD)/timing_$(1)_%.rpt: $(2) $(FLOW_SCRIPTS)/a1_timing.tcl $(FLOW_SCRIPTS)/open_layout.tcl $(FLOW_SCRIPTS)/steps.tcl tools/eco.mk $(PNR_ECO_HOOKS)
 	@mkdir -p $(A1_FLOW_BUILD)
-	@$$(FLOW_ENV) SDC_FILE=$(CURDIR)/$(A1_SDC) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) STAGE_INPUT=$$(realpath $(2)) \
+	@$$(FLOW_ENV) FLOW_HOOKS=$(CURDIR)/$(PNR_ECO_HOOKS) STAGE_INPUT=$$(realpath $(2)) \
 	  TIMING_CORNER=$$(word 1,$$(subst _, ,$$*)) TIMING_MODE=$$(word 2,$$(subst _, ,$$*)) \
 	  TIMING_LIBS="$$(call corner_libs,$$(word 1,$$(subst _, ,$$*)))" TIMING_REPORT=$(CURDIR)/$$@ \
 	  TIMING_PATHS=$(CURDIR)/$$(@:.rpt=.paths) TIMING_THROUGH="$$(A1_TIMING_THROUGH)" \
@@ -100,10 +98,10 @@ $(foreach stage,$(filter-out start,$(A1_TIMING_STAGES)),$(eval $(call a1_timing,
 # Final database, DEF and netlist of A1
 $(A1_FLOW_BUILD)/final.inputs: FORCE $(A1_INPUT_final) $(filter $(FLOW_BUILD)/kit/%,$(FLOW_FAST_LIBS))
 	@mkdir -p $(A1_FLOW_BUILD)
-	@$(STAMP) $@ $(A1_INPUT_final) $(A1_MEND_COMMON) $(FLOW_SCRIPTS)/a1_final.tcl --text "$(A1_MEND_ENV)" "$(PNR_VERSION)"
+	@$(STAMP) $@ $(A1_INPUT_final) $(A1_COMMON) $(FLOW_SCRIPTS)/a1_final.tcl --text "$(A1_ENV)" "$(PNR_VERSION)"
 
 $(A1_FLOW_BUILD)/final.odb: $(A1_FLOW_BUILD)/final.inputs
-	$(call a1_stage,a1_final,$(A1_INPUT_final),final,$(A1_MEND_ENV))
+	$(call a1_stage,a1_final,$(A1_INPUT_final),final,$(A1_ENV))
 
 $(A1_FLOW_BUILD)/final.def $(A1_FLOW_BUILD)/final.v: $(A1_FLOW_BUILD)/final.odb
 

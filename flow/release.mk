@@ -13,7 +13,7 @@ RELEASE_INPUTS := design.json $(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) $(FLOW_SET
 # Every file that A1's stages read beyond A0's, from its changes on A0's layout to GDS,
 # with the checksums of the layout that carries the mend of the slave's reset response
 RELEASE_A1_LIST := flow/release_inputs_a1.sha256
-RELEASE_A1_INPUTS := $(filter-out $(LATE_COMMON),$(A1_MEND_COMMON)) \
+RELEASE_A1_INPUTS := $(filter-out $(LATE_COMMON),$(A1_COMMON)) \
   $(addprefix $(FLOW_SCRIPTS)/,eco_change1.tcl eco_change2.tcl eco_reset_response.tcl eco_spares.tcl a1_final.tcl) \
   eco/eco.mk eco/a1_design.py $(sort $(wildcard eco/change*.patch) $(wildcard eco/reset_response_*.patch))
 

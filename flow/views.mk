@@ -42,4 +42,4 @@ $(2)/views/$(FLOW_DESIGN)_shift.sdc: $(2)/final.odb $(2)/views/no_driver.sdc $(V
 endef
 
 $(eval $(call view_rules,views,$(FLOW_BUILD),$(VIEW_SDC_FILES)))
-$(eval $(call view_rules,a1-views,$(A1_FLOW_BUILD),$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))))
+$(eval $(call view_rules,a1-views,$(A1_FLOW_BUILD),$(FLOW_SDC)))

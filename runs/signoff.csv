@@ -30,15 +30,15 @@ dorsten_cbu_a1,cell_area_um2,13189.7
 dorsten_cbu_a1,core_area_um2,34163.4
 dorsten_cbu_a1,die_area_um2,37339.3
 dorsten_cbu_a1,excepted_endpoints,1604
-dorsten_cbu_a1,exceptions,12
+dorsten_cbu_a1,exceptions,13
 dorsten_cbu_a1,hold_slack_ns,0.006147
 dorsten_cbu_a1,max_delays_ns,0.909
 dorsten_cbu_a1,period_ns,0.909
-dorsten_cbu_a1,power_mw,74.7513
+dorsten_cbu_a1,power_mw,74.7514
 dorsten_cbu_a1,setup_slack_ns,0.026398
-dorsten_cbu_a1,synth_cells,57332
+dorsten_cbu_a1,synth_cells,57359
 dorsten_cbu_a1,timed_endpoints,76155
-dorsten_cbu_a1,wire_length_um,1.04764e+06
+dorsten_cbu_a1,wire_length_um,1.04773e+06
 dorsten_cbu_b0,bench_cycles,2040
 dorsten_cbu_b0,bench_hit_checks_per_cycle,2
 dorsten_cbu_b0,bench_hit_latency_cycles,7

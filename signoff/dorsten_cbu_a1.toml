@@ -25,11 +25,11 @@ layers = ["V7", "M8", "V8", "M9"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/dorsten_cbu_a1.sdc"]
+sdc = ["constraints/dorsten_cbu.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dorsten_cbu_a1.sdc"]
+sdc = ["constraints/dorsten_cbu.sdc"]
 
 # Macros with the project's simulation models
 [[macro]]

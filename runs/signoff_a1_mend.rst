@@ -1,0 +1,73 @@
+Whole sign-off run of A1 with the reset response mended
+=======================================================
+
+A1's layout with the mend of the slave's outputs in reset (``make a1`` at
+commit ``327fbc6``, ``runs/reset_response.rst``) was judged by ``make
+signoff-a1 SIGNOFF_ARGS=--record THREADS=8``, whose sign-off command was
+``signoff run signoff/dorsten_cbu_a1.toml -j 8 --record``. A1's configuration
+then read ``constraints/dorsten_cbu_a1.sdc``, the block's constraints with
+the false path of ``constraints/ahb_reset_response.sdc``.
+
+The run gave SIGNOFF FAIL: 29 checks passed and one failed. The target took 2 h 49
+min, most of it in the constraint audit, beside B0's and C0's checks, a CI
+run and, for its last hour, C0's whole run::
+
+  PASS  frozen       11 of 11 items passed, 633 s
+  PASS  lvs          7 of 7 items passed, 845 s
+  PASS  slack        39 of 39 items passed, 1173 s
+  PASS  rtl          6 of 6 items passed, 1212 s
+  FAIL  exceptions   2 of 3 items passed, 9603 s
+          fail paths: 1 of 13 exceptions match no path in any mode: set_false_path at constraints/ahb_reset_response.sdc:10
+  PASS  constrained  19 of 19 items passed, 9604 s
+  PASS  clocks       16 of 16 items passed, 9604 s
+  PASS  sdc          23 of 23 items passed, 9607 s
+  PASS  faults       7 of 7 items passed, 510 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL dorsten_cbu_a1 (not signed off): 29 passed; failed: exceptions; not applicable: antenna, rebuilt, levels, record
+
+Cause and fix
+-------------
+
+A1's netlist is A0's, whose reset synchronizer builds its test-mode select
+as a mux that the case analysis blocks. The mended outputs take the
+synchronized reset behind that select, and the audit found no path from
+``hresetn`` to them in any mode. The false path is needed only where
+synthesis builds that select with a consensus term (B0 and C0 laid out
+afresh, and A1's reference synthesis), and in A1 it matches nothing. A1's
+configuration and its layout stages read the block's constraints again;
+``constraints/dorsten_cbu_a1.sdc`` stays with A1's reference synthesis and
+B0. The layout does not change with it. The whole run has to be made again.
+
+Figures
+-------
+
+The figures of the run, which ``--record`` wrote to ``runs/signoff.csv``,
+differ from the first A1 run's only in the count of exceptions (13 with the
+false path), the synthesized cells (57,359) and the wire length (+90 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A1 with the mend
+   * - Setup slack, func, SS / TT / FF
+     - +26.4 / +165.0 / +223.8 ps
+   * - Hold slack, func, SS / TT / FF
+     - +34.3 / +22.8 / +6.1 ps
+   * - Setup slack, shift, SS
+     - +684.8 ps
+   * - Cells added, moved, removed, resized against A0
+     - 0, 0, 0, 0 (frozen, 11 of 11); 162 nets rerouted
+   * - Router violations, DRC, LVS
+     - 0, 0, passed
+   * - Planted faults of the late changes
+     - 7 of 7 caught
+   * - Coverage, lines and branches; mutants all / control
+     - 99.2%, 98.7%; 96.7% / 100%
+   * - Static IR drop, power at TT
+     - 2.35%, 74.8 mW
+
+The project's own checks on the same layout, run by hand since the target
+stops at the command's failure: the final netlist is proved equal to A1's
+RTL (``make a1-equivalence``), the scan shift passes through all 16 chains,
+and the bound assertions pass on A1's copy.
