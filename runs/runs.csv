@@ -63,3 +63,7 @@ c0 trial 3 (lane compares as trees; the layout of 38603f5; runs/c0_layout.rst),f
 signoff_c0,final (whole run of C0 at 38603f5 with --record; SIGNOFF PASS; own hclk mean and allowance checks failed),38.0,0.0,7.9,0,0,12984
 c0 hclk trial A (BUFx4 after hclk's root; allowances 7 and 12; runs/c0_hclk_trials.rst),final (sign-off slack and electrical only; own hclk mean +12.5 ps at SS),33.8,0.0,8.7,0,,
 c0 hclk trial B (BUFx16f after hclk's root; allowances 7 and 12; not landed),final (sign-off slack and electrical only; own hclk mean -1.3 / -3.8 / -4.7 ps),33.8,0.0,8.7,0,,
+a1 with the reset response mended (metal-only stage after the changes; runs/reset_response.rst),final (flow timing SS / FF),4.9,0.0,8.9,0,0,13190
+signoff_a1_mend,final (whole run of A1 at 327fbc6 with --record; SIGNOFF FAIL on one exception matching no path; runs/signoff_a1_mend.rst),26.4,0.0,6.1,0,0,13190
+b0 with the reset response mended (runs/reset_response.rst),final (flow timing; placed -79.1; sign-off command not run),13.5,0.0,7.4,0,not run,12611
+c0 with the reset response mended and the tree lengthening step (runs/reset_response.rst),final (flow timing; placed -37.4; no tree lengthened),24.7,0.0,7.1,0,,13084

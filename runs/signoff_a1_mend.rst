@@ -36,7 +36,10 @@ synthesis builds that select with a consensus term (B0 and C0 laid out
 afresh, and A1's reference synthesis), and in A1 it matches nothing. A1's
 configuration and its layout stages read the block's constraints again;
 ``constraints/dorsten_cbu_a1.sdc`` stays with A1's reference synthesis and
-B0. The layout does not change with it. The whole run has to be made again.
+B0. With the block's constraints the mend's stage takes the same spares and
+connections but routes ``eco_ahb_hreadyout_in_reset`` over M6 (final DEF
+``077e0862…`` in place of the judged ``ade4b8a2…``). The whole run has to
+be made again, on that layout.
 
 Figures
 -------
@@ -67,7 +70,16 @@ false path), the synthesized cells (57,359) and the wire length (+90 um).
    * - Static IR drop, power at TT
      - 2.35%, 74.8 mW
 
-The project's own checks on the same layout, run by hand since the target
-stops at the command's failure: the final netlist is proved equal to A1's
+The project's own checks, run by hand since the target stops at the
+command's failure, ran on the layout with the block's constraints (DEF
+``077e0862…``), since their make targets rebuilt it first: the final netlist is proved equal to A1's
 RTL (``make a1-equivalence``), the scan shift passes through all 16 chains,
-and the bound assertions pass on A1's copy.
+the bound assertions pass on A1's copy, and the SLVT and spare checks pass.
+The clock check fails on ``clk_core``'s skew at SS, 46.5 ps against 40 ps,
+as on A1's released layout (``signoff/pending``). ``make gds-xor`` of A0 and
+this A1 passed in 207 s: no differing shape below V1 or above M7, and the
+mend's and the changes' wires on V1 to M7 only::
+
+  gds_xor: M2 drawing / M2 20/0 [window]: 556 differing shapes, 4.7212 um2, 0 texts
+  gds_xor: DIEAREA 235/0 [below]: 0 differing shapes, 0.0000 um2, 0 texts
+  gds_xor: PASS
