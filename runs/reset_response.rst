@@ -133,3 +133,27 @@ within 1.3 ps of its target after the flavours, so no buffer was added.
    * - Crossings (``--only crossings``)
      - 8 of 8
      - 8 of 8
+
+Views against A0's
+------------------
+
+The views comparison (``make b0-views``, ``make c0-views``) lists at every
+corner of both new layouts five arcs that differ in kind from A0's: the
+mend's arcs from ``hresetn`` to ``ahb_hreadyout`` (negative unate) and to
+``ahb_hresp`` (positive unate), each also written with its ``sdf_cond``,
+and a fall constraint of ``hresetn``'s setup check to ``hclk`` that A0's
+model lacks, from the consensus term of the slave's reset synchronizer. The
+comparison counted them as faults. It now takes the differences listed in
+``flow/views_expected_reset_response.txt``, each with its reason, out of its
+faults, and fails where a listed one is not found; the list applies where
+the candidate is named B0 or C0. Runs of ``make compare-views-SS``:
+
+* B0's and C0's views at SS, TT and FF: all five found at each corner; each
+  comparison then fails only on its output transitions, B0's and C0's
+  known miss.
+* A0's views compared with themselves under the list: ``Expected
+  differences ... 0 found`` and five faults ``expected difference not
+  found``.
+* A list whose line has no reason: ``FAIL: ...: a line needs 'difference |
+  reason'``; a list naming an arc that the models do not have: that line's
+  ``expected difference not found`` beside the five unlisted faults.

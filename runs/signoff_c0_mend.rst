@@ -83,6 +83,15 @@ Own checks
      - every port inside its budget at every corner; output transition over
        A0's + 10% at 2 / 25 / 72 points at SS / TT / FF, all at 0.27 fF and
        less; 2,632 ports moved by more than 10 ps
-       (``doc/port_timing_changes_c0.rst``)
+       (``doc/port_timing_changes_c0.rst``). The comparison also listed at
+       every corner five arcs that differ in kind from A0's, which the first
+       form of this record left out: ``hresetn`` to ``ahb_hreadyout`` and
+       to ``ahb_hresp`` (each with and without its condition), from the
+       mend, and a fall constraint of ``hresetn``'s setup check, from the
+       consensus term of the slave's reset synchronizer. The comparison
+       now takes exactly these from ``flow/views_expected_reset_response.txt``
+       with their reasons and fails where one is missing; run again on the
+       same views it found all five and fails only on the output
+       transitions (``runs/reset_response.rst``)
    * - Flow's allowances against the gap (``make c0-allowances``)
      - not run: it reads the finished run's timing tables

@@ -527,6 +527,35 @@ def compare_arcs(key, reference_port, candidate_port, faults, table_rows):
     return worst
 
 
+def read_expected(path):
+    """Differences that the candidate is expected to show: 'difference | reason', a line each."""
+    entries = []
+    with open(path, encoding="utf-8") as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            text, bar, reason = line.partition(" | ")
+            if not bar or not text.strip() or not reason.strip():
+                raise LibertyError(f"{path}:{number}: a line needs 'difference | reason'")
+            entries.append((text.strip(), reason.strip()))
+    if not entries:
+        raise LibertyError(f"{path}: no expected difference listed")
+    return entries
+
+
+def take_expected(faults, entries, path):
+    """Take the listed differences out of the faults; one that is not found becomes a fault."""
+    lines = []
+    for text, reason in entries:
+        if text in faults:
+            faults.remove(text)
+            lines.append(f"  {text}: {reason}")
+        else:
+            faults.append(f"expected difference not found: {text} (listed in {path})")
+    return lines
+
+
 def compare(reference, candidate):
     faults = []
     port_rows = []
@@ -1457,6 +1486,8 @@ def main():
     parser.add_argument("--changes", help="file for every port's largest change of each kind")
     parser.add_argument("--port-list", help="write the list of moved ports from --from-changes files, and stop")
     parser.add_argument("--from-changes", nargs="+", help="files written by --changes, one a corner")
+    parser.add_argument("--expected", help="file of differences that the candidate is expected to show, "
+                                           "'difference | reason' a line; one not found fails")
     parser.add_argument("--names", nargs=2, metavar=("REFERENCE", "CANDIDATE"),
                         default=("the reference", "the candidate"), help="revision names for the port list")
     arguments = parser.parse_args()
@@ -1481,6 +1512,9 @@ def main():
         candidate = read_liberty(arguments.candidate, "candidate", arguments.corner)
         log("comparing ports, arcs and tables")
         results = compare(reference, candidate)
+        expected_lines = []
+        if arguments.expected:
+            expected_lines = take_expected(results[0], read_expected(arguments.expected), arguments.expected)
         budgets = None
         if all(budget_options):
             sdc = read_sdc(arguments.constraints)
@@ -1535,6 +1569,10 @@ def main():
                      f"{unit} at the operating point, {-row.candidate_margin:.1f} {unit} outside the budget "
                      f"(reference {number_text(round(row.reference, 2))} {unit}, margin "
                      f"{margin_text(row.reference_margin)} {unit})")
+    if arguments.expected:
+        lines.append(f"Expected differences, listed with their reasons in {arguments.expected}: "
+                     f"{len(expected_lines)} found")
+        lines += expected_lines
     for fault in faults[:FAULT_LIMIT]:
         lines.append(f"  {fault}")
     if len(faults) > FAULT_LIMIT:

@@ -15,6 +15,9 @@ VIEWS_MOVED_LIMIT ?= 10
 VIEWS_NAMES ?= A0 B0
 # the integration notes' list of moved ports that port-timing-changes renews
 VIEWS_PORT_LIST ?= doc/port_timing_changes.rst
+# Differences from the reference that the candidate must show, each with its reason: those of
+# the reset response's mend where the candidate is B0 or C0, laid out afresh from its RTL
+VIEWS_EXPECTED ?= $(if $(filter B0 C0,$(lastword $(VIEWS_NAMES))),flow/views_expected_reset_response.txt)
 
 # Port budgets count from the reference's mean clock arrival, because the SoC was timed
 # against the reference's views. Delays, loads and clocks come from the reference's own
@@ -49,6 +52,7 @@ $(VIEWS_COMPARE_LIBERTY): compare-views-%:
 	$(PYTHON) scripts/compare_liberty.py --corner $* --top $(VIEWS_COMPARE_TOP) \
 	  $(if $(VIEWS_MAX_DIFF),--max-diff $(VIEWS_MAX_DIFF)) --transition-limit $(VIEWS_TRANSITION_LIMIT) \
 	  --moved-limit $(VIEWS_MOVED_LIMIT) --constraints $(VIEWS_CONSTRAINTS) --clock-means $(VIEWS_CLOCK_MEANS) \
+	  $(if $(VIEWS_EXPECTED),--expected $(VIEWS_EXPECTED)) \
 	  --driving-cell $(VIEWS_DRIVING_CELL) --driving-cell-lib $(call views_driver_libs,$*) \
 	  --reference $(VIEWS_REFERENCE)/$(FLOW_DESIGN)_$*.lib --candidate $(VIEWS_CANDIDATE)/$(FLOW_DESIGN)_$*.lib \
 	  --report $(VIEWS_REPORTS)/compare_$*.txt --details $(VIEWS_REPORTS)/compare_$*_arcs.txt \
