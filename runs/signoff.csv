@@ -30,7 +30,7 @@ dorsten_cbu_a1,cell_area_um2,13189.7
 dorsten_cbu_a1,core_area_um2,34163.4
 dorsten_cbu_a1,die_area_um2,37339.3
 dorsten_cbu_a1,excepted_endpoints,1604
-dorsten_cbu_a1,exceptions,13
+dorsten_cbu_a1,exceptions,12
 dorsten_cbu_a1,hold_slack_ns,0.006147
 dorsten_cbu_a1,max_delays_ns,0.909
 dorsten_cbu_a1,period_ns,0.909

@@ -1,5 +1,52 @@
-Whole sign-off run of A1 with the reset response mended
-=======================================================
+Whole sign-off runs of A1 with the reset response mended
+========================================================
+
+Second run: SIGNOFF PASS
+------------------------
+
+A1's layout with the mend, judged with the block's constraints (``make a1``
+at commit ``7c06ec6``, final DEF ``077e0862…``, GDS ``44171db0…``; the build
+cache's stages were current at ``2d8d19b`` and were not redone), was judged
+by ``make signoff-a1 SIGNOFF_ARGS=--record THREADS=8``, whose sign-off command
+was ``signoff run signoff/dorsten_cbu_a1.toml -j 8 --record``. It gave
+SIGNOFF PASS with 30 checks passed. The sign-off command took 2 h 47 min,
+most of it in the constraint audit, whose four checks reported after 9,210
+to 9,219 s; a CI run went on beside it for 25 minutes. The project's own
+checks after it took 32 minutes more::
+
+  PASS  frozen       11 of 11 items passed, 614 s
+  PASS  equiv        6 of 6 items passed, 673 s
+  PASS  lvs          7 of 7 items passed, 848 s
+  PASS  slack        39 of 39 items passed, 1216 s
+  PASS  ir           2 of 2 items passed, 2298 s
+  PASS  drc          3 of 3 items passed, 2376 s
+  PASS  mutants      2 of 2 items passed, 2396 s
+  PASS  exceptions   3 of 3 items passed, 9210 s
+  PASS  clocks       16 of 16 items passed, 9212 s
+  PASS  constrained  19 of 19 items passed, 9212 s
+  PASS  sdc          23 of 23 items passed, 9219 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 619 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dorsten_cbu_a1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``--record`` wrote the same figures as the first run's but 12 exceptions
+(13 there): setup slack +26.4 / +165.0 / +223.8 ps and hold slack +34.3 /
++22.8 / +6.1 ps in ``func`` at SS / TT / FF, +684.8 ps of setup in
+``shift``, 0 cells added, moved, removed or resized against A0 and 162 nets
+rerouted, IR drop 2.35%, power 74.75 mW at TT. These are release 1.0's
+slacks, IR drop and power for A1.
+
+The project's own checks after it: the final netlist is proved equal to
+A1's RTL with the mend (``EQUIVALENT``, exit 0), the scan shift passes
+through all 16 chains (18,177 flops), the bound assertions pass with both
+controls firing, and the SLVT and spare checks pass. The clock check fails
+on ``clk_core``'s skew at SS, 46.5 ps against 40 ps in ``func`` and
+``shift``, A1's known miss (``signoff/pending``); ``hclk``'s skew is 5.4 ps.
+The GDS XOR of A0 and this layout passed when it was built (below).
+
+First run: SIGNOFF FAIL
+-----------------------
 
 A1's layout with the mend of the slave's outputs in reset (``make a1`` at
 commit ``327fbc6``, ``runs/reset_response.rst``) was judged by ``make
