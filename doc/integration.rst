@@ -117,7 +117,7 @@ Revision A1 is a metal-only respin of A0. Its ports, pins, outline, supply
 straps, clocks, resets and scan ports are those of A0, and every layer below
 V1 and above M7 is the same, so A1 drops into the same place in the SoC. The
 hand-off views of each revision are built with ``make views`` and ``make
-a1-views``. A1 differs in two ways:
+a1-views``. A1 differs in three ways:
 
 * A lookup whose capability-cache entry the sweep invalidates in the
   lookup's commit cycle is a miss, and is validated in memory like any other
@@ -133,6 +133,11 @@ a1-views``. A1 differs in two ways:
   ``ERR_RELEASE``, then reads ``STATUS``: if bit 5 is set, at least one denial
   was lost since the flag was last cleared, and the driver writes 1 to bit 5.
   The flag raises no interrupt. In A0 bit 5 reads 0.
+* The AHB-Lite slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
+  from the assertion of ``hresetn`` on, as AHB-Lite asks of a slave in
+  reset. In A0 both keep their last values until the first ``hclk`` edge in
+  reset. The outputs need only settle while ``hresetn`` is low (at least 8
+  ``hclk`` cycles): treat ``hresetn`` as an asynchronous input, as before.
 
 The scan chain that passes the error log is one flip-flop longer in A1, and
 the flag's flip-flop inverts the data on that chain. The test program must
@@ -145,9 +150,9 @@ Revision B0
 Revision B0 has A1's function and drops into A0's place in the SoC: the same
 ports, pin shapes, pin order, outline, supply straps and scan ports. Its
 cells and wires are laid out afresh, so its timing views replace A0's and
-A1's, and its GDS differs from theirs on every layer. The driver sees A1's
-behaviour (both changes above); ``make b0 B0_CHANGES=change2`` builds B0
-without the change of the revocation order.
+A1's, and its GDS differs from theirs on every layer. The driver and the
+AHB-Lite master see A1's behaviour (the three differences above); ``make b0
+B0_CHANGES=change2`` builds B0 without the change of the revocation order.
 
 The clock as the SoC sees it stays A0's: the mean arrival of ``clk_core``
 and of ``hclk`` at the registers, which the port budgets count from, lies
@@ -161,17 +166,25 @@ than in A0 and its setup with less.
 Every output is driven by a ``BUFx2`` port buffer, A0's cell, in a faster
 flavour, placed at its pin. B0's LEF pins equal A0's exactly, and its timing
 models keep within the port budgets at every port and corner. The models'
-output transitions are within 10% of A0's at every load above 1.44 fF; below
-it a few outputs are up to 2.5 ps slower (``runs/b0_views_drop2.rst``). No
+output transitions are within 10% of A0's at every load above 0.47 fF; below
+it a few outputs are up to 2.7 ps slower (``runs/signoff_b0_mend.rst``). No
 load limit beyond A0's applies to the outputs.
 
 The timing of many ports moves against A0's views, and the SoC must time
 those paths again with B0's views. At SS the memory-side outputs' clock to
-output falls by up to 191 ps, because A0 fed their port buffers through hold
-buffers; the input setup constraints rise by up to 143 ps and the hold
-constraints fall by up to 113 ps, with the delay cells in the input port
-buffers. The ports that moved by more than 10 ps at any corner are listed
-below.
+output falls by up to 168 ps, because A0 fed their port buffers through hold
+buffers; the input setup constraints rise by up to 158 ps and the hold
+constraints fall by up to 126 ps, with the delay cells in the input port
+buffers. ``ahb_hreadyout`` and ``ahb_hresp`` leave up to 190 ps later after
+``hclk`` than in A0, through the gates that hold them in reset, and keep
+more than 600 ps of their budget at SS. The models give ``hresetn`` a setup
+constraint to ``hclk`` (up to 373 ps at SS, against -21 ps in A0), and
+arcs from ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp`` that the
+constraints leave without a setup check: synthesis builds the slave's reset
+synchronizer's test-mode select as a gate with a consensus term, which the
+timer passes but which, with ``test_mode`` low, cannot release the slave
+ahead of the synchronizer. ``hresetn`` stays an asynchronous input. The
+ports that moved by more than 10 ps at any corner are listed below.
 
 .. include:: port_timing_changes.rst
 
@@ -201,15 +214,16 @@ cycles later than in A1.
 
 Time C0 against its own views at 0.833 ns. Every port keeps inside its
 budget at every corner, measured from A0's mean clock arrival: at SS the
-input setup has 44.8 ps of margin and the largest clock to output 78.5 ps,
-and at FF the input hold has 13.2 ps and the smallest clock to output
-30.8 ps (``runs/c0_views.rst``). The mean arrival of ``clk_core`` lies within
-1 ps of A0's at every corner. The mean arrival of ``hclk`` lies 14.9 to
-16.9 ps before A0's, outside the 10 ps that the plan allows, so time the
-AHB-Lite ports with C0's views; its ports keep inside their budgets. Hold at
-the fast corner has 7.9 ps of margin inside the block. The macros draw power
-in proportion to the clock, and the block's estimate at TT on the bench's
-workload is 80.7 mW.
+input setup has 27.9 ps of margin and the largest clock to output 89.4 ps,
+and at FF the input hold has 22.9 ps and the smallest clock to output
+36.8 ps (``make c0-views`` on the layout of ``runs/signoff_c0_mend.rst``).
+The mean arrival of ``clk_core`` lies within 4.1 ps of A0's at every corner,
+and that of ``hclk`` within 4.9 ps. Hold at the fast corner has 7.3 ps of
+margin inside the block. The reset arcs of ``ahb_hreadyout``,
+``ahb_hresp`` and ``hresetn`` differ from A0's as in B0. The macros draw
+power in proportion to the clock; the block's estimate at TT on the bench's
+workload was 80.7 mW on C0's first layout and has not been taken on the
+second.
 
 The ports that moved by more than 10 ps against A0's views at any corner
 are listed below.

@@ -68,3 +68,4 @@ signoff_a1_mend,final (whole run of A1 at 327fbc6 with --record; SIGNOFF FAIL on
 b0 with the reset response mended (runs/reset_response.rst),final (flow timing; placed -79.1; sign-off command not run),13.5,0.0,7.4,0,not run,12611
 c0 with the reset response mended and the tree lengthening step (runs/reset_response.rst),final (flow timing; placed -37.4; no tree lengthened),24.7,0.0,7.1,0,,13084
 signoff_a1_mend_2,final (whole run of A1 at 2d8d19b with --record on the layout of 7c06ec6; SIGNOFF PASS, 30 passed; runs/signoff_a1_mend.rst),26.4,0.0,6.1,0,0,13190
+signoff_b0_mend,final (whole run of B0 with the reset response mended at 2d8d19b with --record; SIGNOFF FAIL on IR drop 3.05%/3.39% and one clock pin slew 77.3 ps at TT; runs/signoff_b0_mend.rst),18.9,0.0,6.4,0,0,12611

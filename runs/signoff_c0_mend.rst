@@ -11,7 +11,9 @@ It was judged by ``make signoff-c0 SIGNOFF_ARGS=--record THREADS=8``.
 
 The run was still in its constraint audit (the timing group's exceptions,
 constrained, clocks and sdc checks, which A1's run took 2 h 25 min over)
-when this record was written. Every check that had reported passed::
+when this record was written, and the end of that working session stopped
+it, so it has no verdict and wrote no figures. Every check that had
+reported passed::
 
   PASS  crossings    8 of 8 items passed, 422 s
   PASS  equiv        6 of 6 items passed, 491 s
