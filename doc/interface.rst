@@ -8,7 +8,8 @@ the memory side of the same port (``mem0`` to ``mem3``), granted or marked
 denied. This document gives what is seen at the ports and registers, fully
 enough to verify the block from it. All times are in cycles of ``clk_core``
 unless ``hclk`` is named. Revision A1 differs from revision A0 in two late
-changes, which are marked A1 where they apply. A1 can also be built with the
+changes, which are marked A1 where they apply, and in the AHB-Lite slave's
+outputs in reset (*Resets*). A1 can also be built with the
 second change alone, and it then behaves as A0 wherever change 1 is marked.
 
 Request path

@@ -344,6 +344,9 @@ that make still rebuilds A0. A1 holds two late changes:
    (``u_errlog.log_overflow``). Its clear comes from the existing ``STATUS``
    write decode and its read from the existing ``STATUS`` read multiplexer.
 
+A1, B0 and C0 also carry the mend of the AHB-Lite slave's outputs in reset
+(``eco/reset_response_rtl.patch``), applied after the changes.
+
 Each change is an RTL patch in ``eco/`` against the A0 tree, and the two
 patches touch different files, so either applies alone and both apply in any
 order. ``make a1-source`` copies ``rtl/``, ``tb/``, ``tests/`` and
@@ -372,15 +375,16 @@ recover the area and hold margin that A0's clock structure cost. It adds no
 function and no port. A0 and A1 stay buildable exactly as released: B0's
 differing stages are scripts of their own (``flow/b0_cts.tcl`` with
 ``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and ``flow/b0_scan.tcl``),
-chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds every file
-that A0's and A1's stages read to the checksums of release 1.0.
+chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds A0's stage
+inputs to the checksums of release 1.0, and A1's and B0's further ones to
+those of their layouts with the mend.
 
 What stays
 ~~~~~~~~~~
 
-The RTL is A1's: A0's RTL with both late changes' patches from ``eco/``, and
-no RTL change of its own. ``make b0 B0_CHANGES=change2`` builds B0 without
-change 1 in ``build/b0_change2``, because change 1 still awaits the approval
+The RTL is A1's: A0's RTL with both late changes' patches and the mend's from
+``eco/``, and no RTL change of its own. ``make b0 B0_CHANGES=change2`` builds
+B0 without change 1 in ``build/b0_change2``, because change 1 still awaits the approval
 of the revocation order, and each change set's bench is the locked ``tb/``
 with the bench patches of that set. The top module, every port, every pin's
 layer, position and order, the outline and the scan ports are A0's, from the
