@@ -373,8 +373,9 @@ Revision B0 is the next base-layer stepping of the block: a drop-in for A0's
 slot in the SoC, with A1's function (both late changes), laid out afresh to
 recover the area and hold margin that A0's clock structure cost. It adds no
 function and no port. A0 and A1 stay buildable exactly as released: B0's
-differing stages are scripts of their own (``flow/b0_cts.tcl`` with
-``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and ``flow/b0_scan.tcl``),
+differing stages are scripts of their own (``flow/b0_tree.tcl`` and
+``flow/b0_cts.tcl`` with ``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and
+``flow/b0_scan.tcl``, and ``flow/b0_clock_pins.tcl`` in the routed repair),
 chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds A0's stage
 inputs to the checksums of release 1.0, and A1's and B0's further ones to
 those of their layouts with the mend.

@@ -10,6 +10,10 @@ B0_RTL_LIST = $(PYTHON) -c "import json; print(' '.join(json.load(open('$(B0_DES
 # skew bound of the tree builder (ps): at A0's 30 ps it keeps 57 ps back for routing and
 # adds about 660 buffers (112 um2) to a tree whose routed skew still came out over 50 ps
 B0_CLOCK_MAX_SKEW := 40
+# slew that the tree builder aims at on the registers' clock pins at SS (ps): A0's. With
+# the keep-out below, 45 met the clock-pin slew limit but spread clk_core's registers over
+# 65 ps (runs/b0_drop_and_slew.rst)
+B0_CLOCK_MAX_SLEW := 60
 # gated branches moved against the mean arrival at SS, each pattern naming clock gates
 # with its target in ps: the ingress hold branches ahead of it, by 7 ps more than they
 # are meant to keep once routed, as the stage's estimate gave on the trial layouts; the
@@ -58,13 +62,26 @@ B0_SDC_ENV = SDC_FILE=$(CURDIR)/$(B0_FLOW_SDC) B0_MEAN_TARGETS="$(B0_MEAN_TARGET
 B0_SCAN_BUCKET := 0
 # spare cells: 3.4% of the cell area at placement keeps 3% of B0's smaller final area
 B0_SPARE_SHARE := 0.034
+# placement keep-out (x1 y1 x2 y2, um) laid at the tree stage, or none. Over the closed
+# end of the channel between the tag-bit cache's way 3 tag macro and bank 0's data macro,
+# 110.366 26.4 118.746 43.392 (from the macros' halos and way 3's line macro down to where
+# the channel's M5 straps stop being fed from M8), it brought the static drop under the
+# limit, but the re-placed tree missed the clock-pin slew (runs/b0_drop_and_slew.rst)
+B0_KEEPOUT :=
+# on extracted wires, a register clock pin whose slew at SS exceeds this (ps) gets a buffer
+# of its own at the pin, or 0 for none. The sign-off allows 60 ps at TT, and the slowest
+# clock pins of B0's routed trees read at TT up to 0.85 times their slew at SS; 65 was
+# tried (runs/b0_drop_and_slew.rst)
+B0_CLOCK_PIN_SLEW := 0
+B0_CLOCK_PIN_CELL := BUFx4_ASAP7_75t_L
 
 # The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
 B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" FLOW_SDC=$(A1_SDC) \
-  CTS_SCRIPT=b0_cts CTS_SOURCES="$(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
-    $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(A1_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_hooks.tcl \
-  CTS_ENV='$(B0_CTS_ENV)' ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV)' \
-  SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW) VIEW_SDC_FILES="$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))"
+  CTS_SCRIPT=b0_tree CTS_SOURCES="$(FLOW_SCRIPTS)/b0_cts.tcl $(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
+    $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(A1_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_own_hooks.tcl \
+  CTS_ENV='$(B0_CTS_ENV) B0_KEEPOUT="$(B0_KEEPOUT)"' \
+  ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV) B0_CLOCK_PIN_SLEW=$(B0_CLOCK_PIN_SLEW) B0_CLOCK_PIN_CELL=$(B0_CLOCK_PIN_CELL)' \
+  SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(B0_CLOCK_MAX_SLEW) VIEW_SDC_FILES="$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))"
 
 .PHONY: b0 b0-picture b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
   a0-clock-means a0-flow-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-port-gap b0-views signoff-b0

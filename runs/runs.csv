@@ -69,3 +69,7 @@ b0 with the reset response mended (runs/reset_response.rst),final (flow timing; 
 c0 with the reset response mended and the tree lengthening step (runs/reset_response.rst),final (flow timing; placed -37.4; no tree lengthened),24.7,0.0,7.1,0,,13084
 signoff_a1_mend_2,final (whole run of A1 at 2d8d19b with --record on the layout of 7c06ec6; SIGNOFF PASS, 30 passed; runs/signoff_a1_mend.rst),26.4,0.0,6.1,0,0,13190
 signoff_b0_mend,final (whole run of B0 with the reset response mended at 2d8d19b with --record; SIGNOFF FAIL on IR drop 3.05%/3.39% and one clock pin slew 77.3 ps at TT; runs/signoff_b0_mend.rst),18.9,0.0,6.4,0,0,12611
+b0_drop_and_slew_1,final (keep-out and buffers at clock pins over their driver's slew by 20 ps; --only ir: 2.26%/2.35%; 11 clock pins over 60 ps at TT in its timing tables; runs/b0_drop_and_slew.rst),11.1,0.0,5.4,0,not run,
+b0_drop_and_slew_2,final (keep-out and buffers at clock pins over 65 ps at SS; 123 buffers; flow hold -41.4 ps; not judged; runs/b0_drop_and_slew.rst),9.4,0.0,-41.4,0,not run,
+b0_drop_and_slew_3,final (attempt 2 with the tree aimed at 45 ps; --only slack/electrical/ir passed but the ir pending row; clock pins at most 50.9 ps at TT; clk_core registers over 65 ps at SS; runs/b0_drop_and_slew.rst),8.3,0.0,11.1,0,not run,
+b0_drop_and_slew_4,eco (failed: attempt 2 with the band's slew bound at 60 ps; 185 clock pins over 65 ps at SS; 118 router violations after the buffers; runs/b0_drop_and_slew.rst),,,,,,
