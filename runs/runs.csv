@@ -73,3 +73,4 @@ b0_drop_and_slew_1,final (keep-out and buffers at clock pins over their driver's
 b0_drop_and_slew_2,final (keep-out and buffers at clock pins over 65 ps at SS; 123 buffers; flow hold -41.4 ps; not judged; runs/b0_drop_and_slew.rst),9.4,0.0,-41.4,0,not run,
 b0_drop_and_slew_3,final (attempt 2 with the tree aimed at 45 ps; --only slack/electrical/ir passed but the ir pending row; clock pins at most 50.9 ps at TT; clk_core registers over 65 ps at SS; runs/b0_drop_and_slew.rst),8.3,0.0,11.1,0,not run,
 b0_drop_and_slew_4,eco (failed: attempt 2 with the band's slew bound at 60 ps; 185 clock pins over 65 ps at SS; 118 router violations after the buffers; runs/b0_drop_and_slew.rst),,,,,,
+signoff_c0_mend_3,final (whole run of C0 second layout at 99513f1 with --record; SIGNOFF PASS, 29 passed; own checks and allowances pass; runs/signoff_c0_mend.rst),27.4,0.0,7.3,0,0,13084

@@ -66,16 +66,16 @@ dorsten_cbu_c0,bench_one_bank_latency_cycles,7
 dorsten_cbu_c0,bench_steady_end_ns,1680.6
 dorsten_cbu_c0,bench_steady_start_ns,851.7
 dorsten_cbu_c0,bench_tracker_depth,40
-dorsten_cbu_c0,cell_area_um2,12984.1
+dorsten_cbu_c0,cell_area_um2,13084
 dorsten_cbu_c0,core_area_um2,34163.4
 dorsten_cbu_c0,die_area_um2,37339.3
-dorsten_cbu_c0,excepted_endpoints,1614
-dorsten_cbu_c0,exceptions,3
-dorsten_cbu_c0,hold_slack_ns,0.007901
+dorsten_cbu_c0,excepted_endpoints,1658
+dorsten_cbu_c0,exceptions,4
+dorsten_cbu_c0,hold_slack_ns,0.007326
 dorsten_cbu_c0,max_delays_ns,0.833
 dorsten_cbu_c0,period_ns,0.833
-dorsten_cbu_c0,power_mw,80.6673
-dorsten_cbu_c0,setup_slack_ns,0.037956
-dorsten_cbu_c0,synth_cells,58668
+dorsten_cbu_c0,power_mw,80.6956
+dorsten_cbu_c0,setup_slack_ns,0.02739
+dorsten_cbu_c0,synth_cells,58745
 dorsten_cbu_c0,timed_endpoints,78647
-dorsten_cbu_c0,wire_length_um,1.07059e+06
+dorsten_cbu_c0,wire_length_um,1.09832e+06
