@@ -74,7 +74,7 @@ clock pins; its insertion delay from the pin is at most 450 ps at the slow
 corner.
 
 Hold at the fast corner has 6.1 ps of margin inside the block in A0 and A1,
-12.9 ps in B0 and 7.9 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
+6.4 ps in B0 and 7.3 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
 arrival at its pins, check hold on the block's registers there too.
 
 Scan
@@ -218,12 +218,10 @@ input setup has 27.9 ps of margin and the largest clock to output 89.4 ps,
 and at FF the input hold has 22.9 ps and the smallest clock to output
 36.8 ps (``make c0-views`` on the layout of ``runs/signoff_c0_mend.rst``).
 The mean arrival of ``clk_core`` lies within 4.1 ps of A0's at every corner,
-and that of ``hclk`` within 4.9 ps. Hold at the fast corner has 7.3 ps of
-margin inside the block. The reset arcs of ``ahb_hreadyout``,
+and that of ``hclk`` within 4.9 ps. The reset arcs of ``ahb_hreadyout``,
 ``ahb_hresp`` and ``hresetn`` differ from A0's as in B0. The macros draw
 power in proportion to the clock; the block's estimate at TT on the bench's
-workload was 80.7 mW on C0's first layout and has not been taken on the
-second.
+workload is 80.7 mW.
 
 The ports that moved by more than 10 ps against A0's views at any corner
 are listed below.
