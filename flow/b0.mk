@@ -74,14 +74,43 @@ B0_KEEPOUT :=
 # tried (runs/b0_drop_and_slew.rst)
 B0_CLOCK_PIN_SLEW := 0
 B0_CLOCK_PIN_CELL := BUFx4_ASAP7_75t_L
+# box (x1 y1 x2 y2, um) in which each supply's M5 straps get one more feed from M8 on the
+# routed design, or none: the closed end of the channel between the tag-bit cache's way 3
+# tag macro and bank 0's data macro, whose straps were fed only up to 28.0 um (VDD) and
+# 25.4 um (VSS) of their 43 um, so that the cells there drew the static drop over the limit
+# (runs/b0_drop_and_slew.rst)
+B0_FEED_BOX := 110.366 26.4 118.746 43.392
+# on extracted wires, a register whose clock pin's slew at SS exceeds its driver's by more
+# than this (ps) moves to the middle of its leaf's other clock pins, or 0 for none. Without
+# it one pin's wire, taken round way 3's tag macro, added 44 ps, and the next one's 15 ps
+B0_CLOCK_PIN_MOVE := 30
+# largest span of the registers under one leaf of the tree (um), or 0 for the tree
+# builder's own clusters. The leaves' registers span a median of 40 um (half perimeter
+# of their box) and up to 118 um; with the keep-out, bounds of 45 and 60 um spread the
+# tracker's gated branches over 52 to 86 ps (runs/b0_drop_and_slew.rst)
+B0_CLOCK_SPAN := 0
+
+# Settings of B0's routed stages
+B0_ROUTE_ENV = CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV) B0_CLOCK_PIN_SLEW=$(B0_CLOCK_PIN_SLEW) \
+  B0_CLOCK_PIN_CELL=$(B0_CLOCK_PIN_CELL) B0_FEED_BOX="$(B0_FEED_BOX)" B0_CLOCK_PIN_MOVE=$(B0_CLOCK_PIN_MOVE)
 
 # The A0 flow's stages in B0's folder, on the A1 RTL, with B0's tree stage
 B0_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(B0_BUILD) FLOW_RTL="$$($(B0_RTL_LIST))" FLOW_SDC=$(A1_SDC) \
   CTS_SCRIPT=b0_tree CTS_SOURCES="$(FLOW_SCRIPTS)/b0_cts.tcl $(FLOW_SCRIPTS)/b0_clocks.tcl $(FLOW_SCRIPTS)/b0_ports.tcl $(FLOW_SCRIPTS)/scan.tcl \
     $(FLOW_SCRIPTS)/b0_band.tcl $(FLOW_SCRIPTS)/b0_scan.tcl $(FLOW_SCRIPTS)/b0_routed.tcl $(B0_FLOW_SDC) $(A1_SDC_INPUTS) $(B0_FLOW_CLOCK_MEANS)" PNR_LATE_HOOKS=tools/pnr_b0_own_hooks.tcl \
-  CTS_ENV='$(B0_CTS_ENV) B0_KEEPOUT="$(B0_KEEPOUT)"' \
-  ROUTE_ENV='CLOCK_TREE_BUILT=1 DONT_USE_CELLS="$(B0_LATE_DONT_USE)" $(B0_SDC_ENV) B0_CLOCK_PIN_SLEW=$(B0_CLOCK_PIN_SLEW) B0_CLOCK_PIN_CELL=$(B0_CLOCK_PIN_CELL)' \
+  CTS_ENV='$(B0_CTS_ENV) B0_KEEPOUT="$(B0_KEEPOUT)" B0_CLOCK_SPAN=$(B0_CLOCK_SPAN)' \
+  ROUTE_ENV='$(B0_ROUTE_ENV)' \
   SPARE_SHARE=$(B0_SPARE_SHARE) CLOCK_MAX_SKEW=$(B0_CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(B0_CLOCK_MAX_SLEW) VIEW_SDC_FILES="$(filter-out $(A1_SDC),$(A1_SDC_INPUTS))"
+
+# The routed stages' own stamps hold neither the settings that they are given beyond the
+# flow's nor the scripts that only the hooks read, so these redo them when either changes
+B0_ROUTED_SOURCES := $(addprefix $(FLOW_SCRIPTS)/,b0_routed.tcl b0_clocks.tcl b0_band.tcl b0_clock_pins.tcl b0_channel.tcl) \
+  tools/pnr_b0_hooks.tcl tools/pnr_b0_own_hooks.tcl $(B0_FLOW_SDC) $(A1_SDC_INPUTS)
+$(B0_BUILD)/routed.inputs: FORCE
+	@mkdir -p $(B0_BUILD)
+	@$(STAMP) $@ $(B0_ROUTED_SOURCES) --text "$(B0_ROUTE_ENV)"
+
+$(B0_BUILD)/route.odb $(B0_BUILD)/eco.odb $(B0_BUILD)/final.odb: $(B0_BUILD)/routed.inputs
 
 .PHONY: b0 b0-picture b0-source b0-place b0-equivalence b0-early b0-ci b0-final-equivalence b0-checks \
   a0-clock-means a0-flow-clock-means b0-scan-shift b0-reset-xcheck b0-lane-checks b0-bench b0-reports b0-port-gap b0-views signoff-b0

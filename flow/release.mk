@@ -22,7 +22,7 @@ RELEASE_A1_INPUTS := $(filter-out $(LATE_COMMON),$(A1_COMMON)) \
 # files of their own.
 RELEASE_B0_LIST := flow/release_inputs_b0.sha256
 RELEASE_B0_INPUTS := flow/b0.mk $(addprefix $(FLOW_SCRIPTS)/,b0_tree.tcl b0_cts.tcl b0_clocks.tcl b0_ports.tcl b0_band.tcl \
-    b0_scan.tcl b0_routed.tcl b0_clock_pins.tcl a0_flow_clock_means.txt) \
+    b0_scan.tcl b0_routed.tcl b0_clock_pins.tcl b0_channel.tcl a0_flow_clock_means.txt) \
   constraints/dorsten_cbu_b0_flow.sdc tools/pnr_b0_hooks.tcl tools/pnr_b0_own_hooks.tcl
 
 .PHONY: check-release-inputs release-inputs-list release-inputs-list-a1 release-inputs-list-b0
