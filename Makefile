@@ -43,13 +43,15 @@ signoff-early: $(PLACED_DEF)
 # the project's own checks, then the GDS XOR of A0 and A1. Every part runs, and the target
 # fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # SIGNOFF_SIDE_BY_SIDE=1 runs B0's part and then C0's beside A0's and A1's, their output in
-# $(BUILD)/signoff_b0_c0.log; B0 and C0 share no build folder with A0 and A1, and the layout
+# $(BUILD)/signoff_b0_c0.log; A0's layout, which B0's and C0's frozen tables read, is built
+# first, B0 and C0 share no build folder with A0 and A1, and the layout
 # stages keep their own pinned thread counts, so the layouts come out as they do one after
 # another. C0 never runs beside B0, because three sign-off runs at once exceed the memory.
 SIGNOFF_ARGS ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 signoff:
 	@status=0; mkdir -p $(BUILD); rm -f $(BUILD)/signoff_b0_c0.status; \
+	$(MAKE) final || exit 1; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
 	  echo "signoff: B0 and then C0 beside A0 and A1, their output in $(BUILD)/signoff_b0_c0.log"; \
 	  { status_b0=0; $(MAKE) signoff-b0 > $(BUILD)/signoff_b0_c0.log 2>&1 || status_b0=1; \
@@ -69,6 +71,11 @@ signoff:
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a part failed, see above"; fi; \
 	exit $$status
+
+# B0's and C0's sign-off runs read A0's final layout in their frozen tables, and their
+# views are compared with A0's, so a build from an empty folder makes those first
+signoff-b0 signoff-c0: final
+b0-views c0-views: views
 
 # revision A0
 signoff-a0: final
