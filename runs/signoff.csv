@@ -46,19 +46,19 @@ dorsten_cbu_b0,bench_one_bank_latency_cycles,7
 dorsten_cbu_b0,bench_steady_end_ns,1831.2
 dorsten_cbu_b0,bench_steady_start_ns,926.7
 dorsten_cbu_b0,bench_tracker_depth,40
-dorsten_cbu_b0,cell_area_um2,12611.1
+dorsten_cbu_b0,cell_area_um2,12628.5
 dorsten_cbu_b0,core_area_um2,34163.4
 dorsten_cbu_b0,die_area_um2,37339.3
 dorsten_cbu_b0,excepted_endpoints,1650
 dorsten_cbu_b0,exceptions,13
-dorsten_cbu_b0,hold_slack_ns,0.006405
+dorsten_cbu_b0,hold_slack_ns,0.012687
 dorsten_cbu_b0,max_delays_ns,0.909
 dorsten_cbu_b0,period_ns,0.909
-dorsten_cbu_b0,power_mw,72.7869
-dorsten_cbu_b0,setup_slack_ns,0.018936
+dorsten_cbu_b0,power_mw,72.7931
+dorsten_cbu_b0,setup_slack_ns,0.020351
 dorsten_cbu_b0,synth_cells,57359
 dorsten_cbu_b0,timed_endpoints,76156
-dorsten_cbu_b0,wire_length_um,1.03314e+06
+dorsten_cbu_b0,wire_length_um,1.03295e+06
 dorsten_cbu_c0,bench_cycles,2043
 dorsten_cbu_c0,bench_hit_checks_per_cycle,2
 dorsten_cbu_c0,bench_hit_latency_cycles,7
