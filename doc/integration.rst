@@ -74,7 +74,7 @@ clock pins; its insertion delay from the pin is at most 450 ps at the slow
 corner.
 
 Hold at the fast corner has 6.1 ps of margin inside the block in A0 and A1,
-6.4 ps in B0 and 7.3 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
+12.7 ps in B0 and 7.3 ps in C0. If you time the block flat in the SoC, with the SoC's own clock
 arrival at its pins, check hold on the block's registers there too.
 
 Scan
@@ -167,14 +167,14 @@ Every output is driven by a ``BUFx2`` port buffer, A0's cell, in a faster
 flavour, placed at its pin. B0's LEF pins equal A0's exactly, and its timing
 models keep within the port budgets at every port and corner. The models'
 output transitions are within 10% of A0's at every load above 0.47 fF; below
-it a few outputs are up to 2.7 ps slower (``runs/signoff_b0_mend.rst``). No
+it a few outputs are up to 2.7 ps slower (``runs/signoff_b0_channel.rst``). No
 load limit beyond A0's applies to the outputs.
 
 The timing of many ports moves against A0's views, and the SoC must time
 those paths again with B0's views. At SS the memory-side outputs' clock to
-output falls by up to 168 ps, because A0 fed their port buffers through hold
-buffers; the input setup constraints rise by up to 158 ps and the hold
-constraints fall by up to 126 ps, with the delay cells in the input port
+output falls by up to 166 ps, because A0 fed their port buffers through hold
+buffers; the input setup constraints rise by up to 163 ps and the hold
+constraints fall by up to 125 ps, with the delay cells in the input port
 buffers. ``ahb_hreadyout`` and ``ahb_hresp`` leave up to 190 ps later after
 ``hclk`` than in A0, through the gates that hold them in reset, and keep
 more than 600 ps of their budget at SS. The models give ``hresetn`` a setup

@@ -375,7 +375,8 @@ recover the area and hold margin that A0's clock structure cost. It adds no
 function and no port. A0 and A1 stay buildable exactly as released: B0's
 differing stages are scripts of their own (``flow/b0_tree.tcl`` and
 ``flow/b0_cts.tcl`` with ``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and
-``flow/b0_scan.tcl``, and ``flow/b0_clock_pins.tcl`` in the routed repair),
+``flow/b0_scan.tcl``, and ``flow/b0_channel.tcl`` and ``flow/b0_clock_pins.tcl``
+in the routed repair),
 chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds A0's stage
 inputs to the checksums of release 1.0, and A1's and B0's further ones to
 those of their layouts with the mend.
@@ -389,7 +390,8 @@ B0 without change 1 in ``build/b0_change2``, because change 1 still awaits the a
 of the revocation order, and each change set's bench is the locked ``tb/``
 with the bench patches of that set. The top module, every port, every pin's
 layer, position and order, the outline and the scan ports are A0's, from the
-same floorplan, pin, macro and power grid scripts. So is the clock as the SoC
+same floorplan, pin, macro and power grid scripts; the grid gains only the
+feeds below. So is the clock as the SoC
 sees it: the mean clock arrival at SS, TT and FF stays within 10 ps of A0's,
 because the port budgets count from it and the SoC's four instances were
 timed against A0's views. The macros keep their places. The limits, hold
@@ -443,6 +445,18 @@ SRAM clock pins hung on the tree after it was built). B0 changes these:
   below, their RVT or SLVT twins, one level at a time.
 * The spare groups take 3.4% of the cell area at placement instead of 4%,
   which keeps 3% of B0's smaller final area.
+* On the routed design, each supply's M5 strap at the closed end of the
+  channel between the tag-bit cache's way 3 tag macro and bank 0's data
+  macro gets one more feed: a piece of M8 to the M9 strap of its supply,
+  halfway between its last M8 feed and the next M8 strap. Way 3's line
+  macro closes the channel at the top, so A0's grid feeds those straps
+  only over their lower 25 to 28 um, and on B0's layout the tree's clock
+  gates and buffers at the closed end drew the static drop over 3%.
+* On the routed design, a register whose clock pin's slew at SS exceeds its
+  driver's by more than 30 ps moves to the middle of its leaf's other clock
+  pins, and its wires are routed again: the placer had left one register
+  of ``TAG_BASE_LO`` in that channel, 35 um from its leaf, and its clock
+  wire ran round the tag macro.
 
 The flow's own 10 ps of early inputs for hold repair stays, since no
 correlation of the flow's and the sign-off's hold figures on B0's input

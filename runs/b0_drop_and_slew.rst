@@ -169,3 +169,6 @@ slack,electrical,ir,drc,grid,routing`` with its own output folder:
    * - clock-pin slew at TT, read from the run's timing tables
      - at most 59.1 ps (``u_tracker.g_entry[2].burst_q[39]``, untouched by
        the mend; 59.3 ps on the mended layout), against 60 ps
+
+The whole sign-off run of the layout that ``make b0`` builds with these
+settings gave SIGNOFF PASS (``runs/signoff_b0_channel.rst``).
