@@ -274,8 +274,9 @@ the same way before any of its layout work. Rows 24 to 28 are its findings.
        differently, and the release checksums would change.
      - serious
      - B0's differing stages are scripts of their own in their own build
-       folder; CI fails if any file that A0's or A1's stages read differs
-       from release 1.0.
+       folder; CI fails if any file that A0's stages read differs from
+       release 1.0, or any further one of A1's from A1's layout with the
+       mend.
      - ``make check-release-inputs`` in CI, seen to fail once
        (``runs/release_inputs_check.rst``); A0 and A1 rebuilt to their
        checksums
@@ -415,8 +416,9 @@ its findings.
        C0's flow, early run and equivalence on top exceed the 20 minutes
        aimed at.
      - minor
-     - B0's flow, early run and equivalence leave CI, and B0's stage inputs
-       stay held to release 1.2's checksums; C0's take their place.
+     - B0's flow, early run and equivalence leave CI, and B0's further stage
+       inputs stay held to the checksums of its layout with the mend; C0's
+       take their place.
      - CI time on a clean checkout (README)
    * - 38
      - A third sign-off beside two others does not fit in memory (41.6 of

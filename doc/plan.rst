@@ -372,12 +372,12 @@ Revision B0
 Revision B0 is the next base-layer stepping of the block: a drop-in for A0's
 slot in the SoC, with A1's function (both late changes), laid out afresh to
 recover the area and hold margin that A0's clock structure cost. It adds no
-function and no port. A0 and A1 stay buildable exactly as released: B0's
-differing stages are scripts of their own (``flow/b0_tree.tcl`` and
-``flow/b0_cts.tcl`` with ``flow/b0_clocks.tcl``, ``flow/b0_ports.tcl`` and
-``flow/b0_scan.tcl``, and ``flow/b0_channel.tcl`` and ``flow/b0_clock_pins.tcl``
-in the routed repair),
-chosen by ``flow/b0.mk``, and they build in ``build/b0``. CI holds A0's stage
+function and no port. A0 stays buildable exactly as released, and A1 as
+signed off with the mend: B0's differing stages are scripts of their own
+(``flow/b0_tree.tcl`` and ``flow/b0_cts.tcl`` with ``flow/b0_clocks.tcl``,
+``flow/b0_ports.tcl`` and ``flow/b0_scan.tcl``, and ``flow/b0_channel.tcl``
+and ``flow/b0_clock_pins.tcl`` in the routed repair), chosen by
+``flow/b0.mk``, and they build in ``build/b0``. CI holds A0's stage
 inputs to the checksums of release 1.0, and A1's and B0's further ones to
 those of their layouts with the mend.
 
@@ -778,9 +778,10 @@ Revision C0 is the faster speed grade of the block for the SoC's upper bin:
 It is a new base-layer stepping, laid out afresh from B0's flow, and a
 drop-in for the same slot. ``make c0`` builds it in ``build/c0`` and
 ``make c0 C0_CHANGES=change2`` builds it without change 1 in
-``build/c0_change2``. A0, A1 and B0 stay buildable exactly as released:
-``make check-release-inputs`` holds every stage input of A0 and A1 to release
-1.0's checksums and every further stage input of B0 to release 1.2's.
+``build/c0_change2``. A0 stays buildable exactly as released, and A1 and B0
+as signed off with the mend: ``make check-release-inputs`` holds A0's stage
+inputs to release 1.0's checksums, and A1's and B0's further ones to those of
+their layouts with the mend.
 
 What stays
 ~~~~~~~~~~

@@ -58,5 +58,7 @@ release 1.0's:
    * - ``final.gds``
      - ``ddbce90057e894a6b6383c466bcbc8496d753e1ac8a1983f08e56f777038a8ff``
 
-``make check-release-inputs`` holds the files that these stages read to
-release 1.0's checksums (``runs/release_inputs_check.rst``).
+``make check-release-inputs`` holds the files that A0's stages read to
+release 1.0's checksums, and A1's further ones to those of A1's layout with
+the mend of the AHB-Lite slave's outputs in reset
+(``runs/release_inputs_check.rst``).

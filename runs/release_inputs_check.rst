@@ -1,12 +1,17 @@
 Stage inputs of the released layouts
 ====================================
 
-Release 1.0's databases of A0 and A1 must stay buildable exactly as released
-while revision B0 is laid out in the same checkout. ``make
-check-release-inputs`` holds every file that the A0 and A1 stages read, from
-synthesis to GDS (69 files: RTL, constraints, floorplan settings, the stage
-scripts and their make includes, the late-change patches), to the checksums
-in ``flow/release_inputs.sha256``. CI runs it on every landing.
+``make check-release-inputs`` holds A0's stage inputs to release 1.0's
+checksums (``flow/release_inputs.sha256``, 56 files), and A1's further ones
+(``flow/release_inputs_a1.sha256``, 16 files) and B0's
+(``flow/release_inputs_b0.sha256``, 14 files) to those of their layouts with
+the mend of the AHB-Lite slave's outputs in reset. CI runs it on every
+landing. The rest of this record gives the check as first written, when one
+list held every file that the A0 and A1 stages read, from synthesis to GDS
+(69 files: RTL, constraints, floorplan settings, the stage scripts and their
+make includes, the late-change patches), to release 1.0's checksums, so that
+release 1.0's databases of A0 and A1 stayed buildable exactly as released
+while revision B0 was laid out in the same checkout.
 
 The list was written by ``make release-inputs-list`` once the tree stage's
 script became a make variable (``CTS_SCRIPT``, with ``CTS_SOURCES`` and
@@ -36,11 +41,11 @@ B0's stage inputs
 -----------------
 
 Revision C0 is laid out from B0's flow, so B0's own stage inputs are held too:
-``make check-release-inputs`` also checks the 10 files that B0's stages read
+``make check-release-inputs`` then also checked the 10 files that B0's stages read
 beyond A0's and A1's (``flow/b0.mk``, B0's tree stage scripts, its flow
 constraints, A0's flow clock means and B0's layout tool hooks) against
 ``flow/release_inputs_b0.sha256``, written by ``make release-inputs-list-b0``
-at release 1.2's layout (``git diff e3a1e90`` shows none of them changed since).
+at release 1.2's layout (``git diff e3a1e90`` then showed none of them changed since).
 C0's stages that differ from B0's are files of their own (``flow/c0.mk``,
 ``flow/c0_cts.tcl``, C0's constraints).
 
